@@ -1,0 +1,376 @@
+Keelson-MCU specification
+=========================
+
+Keelson-MCU is a radiation-tolerant RV32EM microcontroller for small satellites. Every
+flop of its clocked function is held in three copies (A, B and C) that each load the
+majority of all three, so an upset heals at the flop's next enabled clock. Its 8 KB of
+instruction memory and 4 KB of data memory sit in twelve 256x48 SRAM macros behind the
+voters, protected by SEC-DED check bits that also cover the word's address, and scrubbed
+in the background. The chip is one flat level, ``keelson``, in IHP SG13G2, with 77 pads,
+and runs at 133 MHz (7.518 ns) at the slow corner (1.08 V, 125 C).
+
+What the ports, registers and memory map do is in the Keelson-MCU interface note. This
+note gives the structure behind them.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_pads``
+     - ``keelson_pads``
+     - none
+     - Every pad cell, the output voters at the pads, the scan pin multiplexers
+   * - ``u_clocks``
+     - ``keelson_clocks``
+     - clk
+     - Root buffers, delay lines, copy gates, reset glitch filters
+   * - ``u_copy_a``, ``u_copy_b``, ``u_copy_c``
+     - ``keelson_copy``
+     - trees A, B, C
+     - The whole clk-domain function, one copy each
+   * - ``u_shared``
+     - ``keelson_shared``
+     - tree S
+     - Macros with pin voters and read registers, BIST engine, disagreement detectors,
+       injection control, clk side of the ring handshakes
+   * - ``u_ring``
+     - ``keelson_ring``
+     - rclk
+     - Ring shift register and handshakes
+   * - ``u_tap``
+     - ``keelson_tap``
+     - tck
+     - JTAG TAP
+
+Inside each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Band set
+     - Contents
+   * - ``u_core``
+     - ``keelson_core``
+     - north
+     - Fetch with instruction buffer, decode, register bank with voted read ports,
+       execute with ALU, MUL and DIV, CSRs, interrupts and WFI, register-bank refresh
+   * - ``u_memctl``
+     - ``keelson_memctl``
+     - south
+     - Load/store datapath M1 to M3, bank arbitration and requests, bank multiplexers,
+       SEC-DED, read-modify-write, pin echo check, zero-fill, both scrubbers, memory
+       control registers
+   * - ``u_periph``
+     - ``keelson_periph``
+     - south
+     - I/O strobe, prescaler and refresh tick, external bus controller, SPI boot loader,
+       timer, watchdog, UART0, UART1, GPIO, system registers
+   * - ``u_reset_sync``
+     - ``keelson_reset_sync``
+     - copy tree
+     - Two-flop release of the copy's reset
+
+Triple redundancy
+-----------------
+
+Every clk-domain flop of a copy belongs to a unit. A unit keeps its flops in one vector,
+``state_q``, and exports it as ``state_o``. It receives the same vector of the other two
+copies as ``peer0_i`` and ``peer1_i``, and its next-state logic reads only the voted
+vector, ``maj(state_q, peer0_i, peer1_i)``, from ``keelson_voter``. The default next
+value of every flop is its voted value, so whenever a unit's clock gate opens, a flop
+that was upset takes the majority again. Each copy has its own voters, and synthesis
+must keep them and the copies apart.
+
+The first stage that samples a pad input or a synchronizer input is voted like any
+other flop, but it is kept at the low end of the unit's vector (its lowest
+``SAMPLE_W`` bits) so that the detectors can leave it out: the copies sample 0.5 and
+1.0 ns apart and may disagree there legitimately.
+
+The 15 x 32 register bank is the exception. Each copy keeps its own bank, writes it with
+the voted write-back value, and votes each read port after its read multiplexer, with
+the two peers' read-port values (``rf_rdata_o``, ``rf_peer0_i``, ``rf_peer1_i``).
+
+Not triplicated: the macros, the voters at their pins, the read register beside each
+macro and the pin echo register, because SEC-DED and the echo check catch a single upset
+there; the BIST engine, detectors and counters, because they do not carry the function;
+the ring and the TAP, which are test and monitor ports.
+
+A slow refresh tick (one cycle in every 65,536, from the prescaler block) opens every
+unit clock gate for one cycle, so that flops whose function rarely writes them reload
+their voted values, and the core rewrites one register-bank entry with its voted value
+on each tick, in turn. An upset in a held flop therefore lasts at most 65,536 cycles,
+and one in the register bank at most 15 x 65,536 cycles (7.4 ms).
+
+Clock gates
+-----------
+
+Every unit has its own gate (``keelson_clock_gate``, sg13g2_slgcp_1) below its copy
+gate, enabled from voted state whenever any of its flops may change, and on the refresh
+tick. The gates' test enable is scan enable (``test_mode`` and ``gpio[8]``), not
+``test_mode`` alone, so in scan capture each gate follows its functional enable and a
+stuck enable is observed.
+
+Unit interfaces inside a copy
+-----------------------------
+
+All signals are active high unless named ``_n``. "Cycle R" is the cycle in which a
+request is presented; the macros take their pins at the end of cycle R.
+
+Common to ``keelson_core``, ``keelson_memctl`` and ``keelson_periph``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk_i``
+     - in
+     - The copy's tree (after its copy gate)
+   * - ``rst_ni``
+     - in
+     - The copy's reset, asynchronous assert, synchronous release
+   * - ``scan_en_i``
+     - in
+     - Test enable of every clock gate
+   * - ``refresh_i``
+     - in
+     - Refresh tick (``keelson_periph`` drives it)
+   * - ``state_o``, ``peer0_i``, ``peer1_i``
+     - out, in, in
+     - Own flops and the peers' flops, width ``STATE_W`` from the unit's package
+       (``keelson_core_pkg``, ``keelson_memctl_pkg``, ``keelson_periph_pkg``), of which
+       the lowest ``SAMPLE_W`` bits are first sampling stages
+
+Fetch, ``keelson_core`` to ``keelson_memctl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``fetch_req_o``
+     - core out
+     - Fetch request in cycle R (F1), from voted state
+   * - ``fetch_addr_o[12:2]``
+     - core out
+     - IMEM word address
+   * - ``fetch_gnt_i``
+     - core in
+     - The request is accepted in cycle R (same cycle)
+   * - ``fetch_rvalid_i``, ``fetch_rdata_i[31:0]``, ``fetch_err_i``
+     - core in
+     - In cycle R + 2 (F3): the corrected word, or an uncorrectable word. The core must
+       take it in that cycle, whatever it stalls
+
+The core tracks its own requests in flight, and drops answers for fetches that a
+redirect made stale. It never requests more than its instruction buffer can hold.
+
+Data, ``keelson_core`` to ``keelson_memctl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``lsu_req_o``
+     - core out
+     - A load or store in M1 (cycle R), aligned (the core raises misaligned exceptions)
+   * - ``lsu_we_o``, ``lsu_size_o[1:0]``, ``lsu_unsigned_o``
+     - core out
+     - Store, size (0 byte, 1 halfword, 2 word), zero-extend a load
+   * - ``lsu_addr_o[31:0]``, ``lsu_wdata_o[31:0]``
+     - core out
+     - Byte address and rs2 as read (the memory controller places the bytes)
+   * - ``lsu_gnt_i``
+     - core in
+     - The access is accepted in this cycle. Until then M1 holds and every stage behind
+       it stalls. An external bus or peripheral access is granted in the cycle that it
+       completes; a read-modify-write in the cycle of its write
+   * - ``lsu_rvalid_i``, ``lsu_rdata_i[31:0]``, ``lsu_err_i``
+     - core in
+     - In cycle R + 2 (M3), after every accepted access: load data aligned and extended,
+       and an access fault (bad address, sub-word store to a peripheral, uncorrectable
+       word). Stages M2, M3 and W never stall
+
+Control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - From, to
+     - Meaning
+   * - ``irq_timer_o``, ``irq_external_o``
+     - periph to core
+     - Machine timer and external interrupt levels
+   * - ``irq_pin_fault_o``
+     - memctl to core
+     - One-cycle pulse of a pin echo mismatch (mip bit 16 is set by it and cleared by
+       writing mip, or by a trap taken for it)
+   * - ``run_o``
+     - periph to core
+     - Boot is done; the core starts fetching at 0 in the next cycle
+   * - ``zerofill_done_o``
+     - memctl to periph
+     - Zero-fill ended; the boot loader starts
+   * - ``boot_we_o``, ``boot_addr_o[12:2]``, ``boot_wdata_o[31:0]``
+     - periph to memctl
+     - Boot loader write of one IMEM word, served in the same cycle at the highest
+       priority after zero-fill
+   * - ``boot_done_o``
+     - periph to memctl
+     - Scrubbers may start
+   * - ``preg_req_o``, ``preg_we_o``, ``preg_addr_o[10:2]``, ``preg_wdata_o[31:0]``
+     - memctl to periph
+     - Peripheral register access in M1 for offsets 0x000 to 0x5FF and 0x700 to 0x7FF
+       (0x600 to 0x6FF are the memory controller's own)
+   * - ``preg_rdata_i[31:0]``
+     - periph to memctl
+     - Read data in the cycle after ``preg_req_o``, from a register
+   * - ``xbus_req_o``, ``xbus_we_o``, ``xbus_size_o[1:0]``, ``xbus_addr_o[31:0]``, ``xbus_wdata_o[31:0]``
+     - memctl to periph
+     - External access; held until done
+   * - ``xbus_done_i``, ``xbus_rdata_i[31:0]``, ``xbus_err_i``
+     - periph to memctl
+     - One-cycle completion with read data (bytes in the positions of the word address)
+       and an uncorrectable halfword
+   * - ``bus_idle_o``
+     - periph
+     - No external bus cycle in progress (the watchdog's reset waits for it)
+
+Copy to shared and pads
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``keelson_copy``
+     - Dir
+     - Meaning
+   * - ``bank_men_o[11:0]``, ``bank_wen_o[11:0]``, ``bank_addr_o[11:0][7:0]``, ``bank_wdata_o[11:0][38:0]``
+     - out
+     - The copy's request to each macro in cycle R (IMEM banks 0 to 7, then DMEM 0 to 3),
+       from ``u_memctl``; voted at the macro's pins
+   * - ``bank_rdata_i[11:0][38:0]``
+     - in
+     - Each macro's read register, valid in cycle R + 2 after a read in cycle R
+   * - ``bank_echo_i[11:0][9:0]``
+     - in
+     - Each macro's pins {MEN, WEN, ADDR} as registered at the end of cycle R, seen in
+       cycle R + 1 and compared by ``u_memctl`` with its own request of cycle R
+   * - ``status_o``
+     - out
+     - Voted status for the ring snapshot: the counts, RESET_CAUSE, BOOT_DONE,
+       PRESCALE, SCRUB_CTRL, XBUS_WAIT (layout as the ring frame bits 32 to 383 that
+       come from the copies)
+   * - ``ring_clear_i``
+     - in
+     - One-cycle CLEAR from a ring update (tree S), clears the memory and bus counts
+   * - ``wdog_reset_o``
+     - out
+     - The watchdog's reset request, raised only while the bus is idle
+   * - pad outputs and enables, pad inputs
+     - out, in
+     - From ``u_periph``, registered on the I/O strobe; voted in ``keelson_pads``
+
+The pin voters, read registers and echo registers sit in each macro's bank wrapper in
+``u_shared``, on tree S. A read register loads only at the end of the cycle after its
+macro was read, through its own clock gate.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - Next PC (voted); IMEM bank (word address bits 2:0) and row to the macros
+   * - F2
+     - IMEM access; read register beside each macro
+   * - F3
+     - Bank multiplexer and SEC-DED into the instruction buffer (4 entries per copy)
+   * - D
+     - Decode, register bank read through voters, bypass selection for older results
+   * - X
+     - ALU, branch resolution, one-cycle bypass from X/M1 through the voter, MUL and DIV
+       iteration, CSR access
+   * - M1
+     - Data address (voted) to a DMEM or IMEM bank, the bus controller or a peripheral
+   * - M2
+     - DMEM access; read register beside each macro
+   * - M3
+     - Bank multiplexer, SEC-DED, alignment
+   * - W
+     - Register bank write
+
+A dependent ALU instruction issues in the next cycle. A load's result reaches X four
+cycles after the load was in X (load-to-use of four cycles). A taken branch or jump
+costs four cycles. MUL takes 32 / ``MUL_BITS`` cycles in X (8 with the default of 4),
+DIV and REM 33. Sub-word stores to IMEM or DMEM are read-modify-write and stall M1 for
+two cycles.
+
+A read register is valid only in the cycle after its access, since the next access to
+that bank overwrites it, so each copy holds every fetched word in its own instruction
+buffer, and F1 stops while the buffer and the fetches in flight would overflow it.
+
+Memories
+--------
+
+The twelve macros are RM_IHPSG13_1P_256x48_c2_bm_bist. Bits 47:39 are unused with write
+mask 0; A_DLY and B_DLY are tied to 1. A macro is enabled (A_MEN) only in a cycle that
+accesses it, and its read enable (A_REN) only in a read.
+
+After every clk-domain reset the zero-fill sequencer writes the zero word of its row
+(data 0 with the check bits of its address) to every row of all twelve macros in
+parallel, 256 cycles, before the boot loader starts.
+
+Each memory has its own scrubber in each copy. Once boot is done it reads one word every
+2^k cycles, in row order across the banks, at the lowest priority. A word with a single
+error is written back corrected in a later free cycle of its bank. Any write to that word
+from the scrub read onwards cancels the write-back. Corrections and uncorrectable words
+are counted by every master.
+
+Clocks and resets
+-----------------
+
+::
+
+  clk pad -+- root S ------------------------------ tree S: shared logic, every macro
+           +- root A ------------------ copy gate A - tree A: copy A
+           +- root B - delay line 0.5 ns - copy gate B - tree B: copy B
+           +- root C - delay line 1.0 ns - copy gate C - tree C: copy C
+  rclk pad - tree: ring          tck pad - tree: TAP
+
+Each tree has its own root buffer fed from the clk pad's core-side pin, so a transient
+in any one core clock cell reaches one tree only. The roots, delay lines and copy gates
+are instantiated in ``keelson_clocks``, placed by script and kept from resizing; the tree
+builder works below them.
+
+``rst_n`` reaches each copy and tree S through a glitch filter (the input and a 2 ns
+delayed copy of it must both be low) and then the two-flop release synchronizer of that
+tree. The watchdog's request, voted over the copies, resets the domain the same way, and
+a BIST run holds the copies in reset until the next ``rst_n``. Each copy also gets a
+bus-hold reset, which asserts three cycles after its reset, for the flops that drive
+``mem_ad`` and ``mem_cb``.
+
+Test
+----
+
+Scan shift: ``test_mode`` = 1, ``gpio[8]`` scan enable, ``clk`` at 20 MHz, four chains
+(copy A, copy B, copy C, tree S) stitched in placement order. The ring and the TAP are
+tested through their own ports and are not on chains.
+
+Memory BIST: see the interface note, JTAG TAP.

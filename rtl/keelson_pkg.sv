@@ -1,0 +1,104 @@
+// Memory map, register offsets and check-bit codes shared by the units.
+package keelson_pkg;
+
+  // MEMORY MAP
+  localparam logic [31:0] IMEM_BASE   = 32'h0000_0000;
+  localparam logic [31:0] DMEM_BASE   = 32'h1000_0000;
+  localparam logic [31:0] PROM_BASE   = 32'h2000_0000;
+  localparam logic [31:0] SRAM_BASE   = 32'h3000_0000;
+  localparam logic [31:0] PERIPH_BASE = 32'h4000_0000;
+
+  localparam int IMEM_BYTES   = 8192;
+  localparam int DMEM_BYTES   = 4096;
+  localparam int XMEM_BYTES   = 2097152;
+  localparam int PERIPH_BYTES = 2048;
+
+  localparam int IMEM_BANKS = 8;
+  localparam int DMEM_BANKS = 4;
+  localparam int BANKS      = IMEM_BANKS + DMEM_BANKS;
+  localparam int ROW_BITS   = 8;
+  localparam int WORD_BITS  = 39;
+  localparam int MACRO_BITS = 48;
+
+  // PERIPHERAL BLOCKS
+  localparam logic [10:0] SYS_OFFSET    = 11'h000;
+  localparam logic [10:0] TIMER_OFFSET  = 11'h100;
+  localparam logic [10:0] WDOG_OFFSET   = 11'h200;
+  localparam logic [10:0] UART0_OFFSET  = 11'h300;
+  localparam logic [10:0] UART1_OFFSET  = 11'h400;
+  localparam logic [10:0] GPIO_OFFSET   = 11'h500;
+  localparam logic [10:0] MEMCTL_OFFSET = 11'h600;
+  localparam logic [10:0] XBUS_OFFSET   = 11'h700;
+
+  localparam logic [31:0] SYS_ID_VALUE  = 32'h4B45_4C31;
+  localparam logic [31:0] BOOT_MAGIC    = 32'h4B45_4C53;
+  localparam logic [31:0] WDOG_KEY      = 32'h0000_A5C3;
+  localparam logic [7:0]  RING_KEY      = 8'hA5;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h1000_5B4B;
+
+  localparam int RING_BITS   = 384;
+  localparam int DETECT_GROUPS = 4;
+
+  // MEMORY CHECK BITS
+  // Columns of the 7-bit Hsiao code: weight-3 values in increasing order, then weight-5.
+  // Data bit j takes column j, word address bit i column 32 + i.
+  typedef logic [6:0] ecc39_columns_t [43];
+
+  function automatic ecc39_columns_t ecc39_build();
+    ecc39_columns_t columns;
+    int found;
+    found = 0;
+    for (int weight = 3; weight <= 5; weight += 2) begin
+      for (int value = 0; value < 128; value++) begin
+        if ($countones(value) == weight && found < 43) begin
+          columns[found] = value[6:0];
+          found++;
+        end
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam ecc39_columns_t ECC39_COLUMNS = ecc39_build();
+
+  function automatic logic [6:0] ecc39_check(input logic [31:0] data, input logic [10:0] word_address);
+    logic [6:0] check;
+    check = 7'd0;
+    for (int j = 0; j < 32; j++) begin
+      check ^= data[j] ? ECC39_COLUMNS[j] : 7'd0;
+    end
+    for (int i = 0; i < 11; i++) begin
+      check ^= word_address[i] ? ECC39_COLUMNS[32 + i] : 7'd0;
+    end
+    return check;
+  endfunction
+
+  // BUS CHECK BITS
+  // Columns of the 6-bit Hsiao code: weight-3 values in increasing order; data bit j takes column j.
+  typedef logic [5:0] ecc22_columns_t [16];
+
+  function automatic ecc22_columns_t ecc22_build();
+    ecc22_columns_t columns;
+    int found;
+    found = 0;
+    for (int value = 0; value < 64; value++) begin
+      if ($countones(value) == 3 && found < 16) begin
+        columns[found] = value[5:0];
+        found++;
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam ecc22_columns_t ECC22_COLUMNS = ecc22_build();
+
+  function automatic logic [5:0] ecc22_check(input logic [15:0] data);
+    logic [5:0] check;
+    check = 6'd0;
+    for (int j = 0; j < 16; j++) begin
+      check ^= data[j] ? ECC22_COLUMNS[j] : 6'd0;
+    end
+    return check;
+  endfunction
+
+endpackage
