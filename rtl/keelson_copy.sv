@@ -8,6 +8,7 @@ module keelson_copy
   input  logic         rst_req_ni,
   input  logic         pin_rst_req_ni,
   input  logic         bus_rst_req_ni,
+  input  logic         test_mode_i,
   input  logic         scan_en_i,
 
   // VOTING
@@ -58,6 +59,11 @@ module keelson_copy
 );
 
   // RESET RELEASE
+  // In test mode the reset pins follow the request directly, so that scan shift
+  // never pulses a reset through a synchronizer flop on the chain.
+  logic rst_sync_n;
+  logic pin_rst_sync_n;
+  logic bus_rst_sync_n;
   logic rst_n;
   logic pin_rst_n;
   logic bus_rst_n;
@@ -65,20 +71,24 @@ module keelson_copy
   keelson_reset_sync u_reset_sync (
     .clk_i  (clk_i),
     .rst_ni (rst_req_ni),
-    .rst_no (rst_n)
+    .rst_no (rst_sync_n)
   );
 
   keelson_reset_sync u_pin_reset_sync (
     .clk_i  (clk_i),
     .rst_ni (pin_rst_req_ni),
-    .rst_no (pin_rst_n)
+    .rst_no (pin_rst_sync_n)
   );
 
   keelson_reset_sync u_bus_reset_sync (
     .clk_i  (clk_i),
     .rst_ni (bus_rst_req_ni),
-    .rst_no (bus_rst_n)
+    .rst_no (bus_rst_sync_n)
   );
+
+  assign rst_n     = test_mode_i ? rst_req_ni : rst_sync_n;
+  assign pin_rst_n = test_mode_i ? pin_rst_req_ni : pin_rst_sync_n;
+  assign bus_rst_n = test_mode_i ? bus_rst_req_ni : bus_rst_sync_n;
 
   // STATE VECTOR
   logic [CORE_STATE_W-1:0]   core_state;

@@ -41,62 +41,69 @@ package keelson_pkg;
 
   // MEMORY CHECK BITS
   // Columns of the 7-bit Hsiao code: weight-3 values in increasing order, then weight-5.
-  // Data bit j takes column j, word address bit i column 32 + i.
-  typedef logic [6:0] ecc39_columns_t [43];
-
-  function automatic ecc39_columns_t ecc39_build();
-    ecc39_columns_t columns;
+  // Data bit j takes column j, word address bit i column 32 + i. Column n is
+  // ECC39_TABLE[7n+6:7n]; the table is flat because Icarus takes no array constants.
+  function automatic logic [300:0] ecc39_build();
+    logic [300:0] table_bits;
     int found;
+    table_bits = '0;
     found = 0;
     for (int weight = 3; weight <= 5; weight += 2) begin
       for (int value = 0; value < 128; value++) begin
         if ($countones(value) == weight && found < 43) begin
-          columns[found] = value[6:0];
+          table_bits[7*found+:7] = value[6:0];
           found++;
         end
       end
     end
-    return columns;
+    return table_bits;
   endfunction
 
-  localparam ecc39_columns_t ECC39_COLUMNS = ecc39_build();
+  localparam logic [300:0] ECC39_TABLE = ecc39_build();
+
+  function automatic logic [6:0] ecc39_column(input int n);
+    return ECC39_TABLE[7*n+:7];
+  endfunction
 
   function automatic logic [6:0] ecc39_check(input logic [31:0] data, input logic [10:0] word_address);
     logic [6:0] check;
     check = 7'd0;
     for (int j = 0; j < 32; j++) begin
-      check ^= data[j] ? ECC39_COLUMNS[j] : 7'd0;
+      check ^= data[j] ? ecc39_column(j) : 7'd0;
     end
     for (int i = 0; i < 11; i++) begin
-      check ^= word_address[i] ? ECC39_COLUMNS[32 + i] : 7'd0;
+      check ^= word_address[i] ? ecc39_column(32 + i) : 7'd0;
     end
     return check;
   endfunction
 
   // BUS CHECK BITS
   // Columns of the 6-bit Hsiao code: weight-3 values in increasing order; data bit j takes column j.
-  typedef logic [5:0] ecc22_columns_t [16];
-
-  function automatic ecc22_columns_t ecc22_build();
-    ecc22_columns_t columns;
+  function automatic logic [95:0] ecc22_build();
+    logic [95:0] table_bits;
     int found;
+    table_bits = '0;
     found = 0;
     for (int value = 0; value < 64; value++) begin
       if ($countones(value) == 3 && found < 16) begin
-        columns[found] = value[5:0];
+        table_bits[6*found+:6] = value[5:0];
         found++;
       end
     end
-    return columns;
+    return table_bits;
   endfunction
 
-  localparam ecc22_columns_t ECC22_COLUMNS = ecc22_build();
+  localparam logic [95:0] ECC22_TABLE = ecc22_build();
+
+  function automatic logic [5:0] ecc22_column(input int n);
+    return ECC22_TABLE[6*n+:6];
+  endfunction
 
   function automatic logic [5:0] ecc22_check(input logic [15:0] data);
     logic [5:0] check;
     check = 6'd0;
     for (int j = 0; j < 16; j++) begin
-      check ^= data[j] ? ECC22_COLUMNS[j] : 6'd0;
+      check ^= data[j] ? ecc22_column(j) : 6'd0;
     end
     return check;
   endfunction

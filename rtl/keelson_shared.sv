@@ -61,13 +61,17 @@ module keelson_shared
 );
 
   // RESET RELEASE
+  // Bypassed in test mode, as in the copies.
+  logic rst_sync_n;
   logic rst_n;
 
   keelson_reset_sync u_reset_sync (
     .clk_i  (clk_i),
     .rst_ni (rst_req_ni),
-    .rst_no (rst_n)
+    .rst_no (rst_sync_n)
   );
+
+  assign rst_n = test_mode_i ? rst_req_ni : rst_sync_n;
 
   // BIST PORTS
   logic [11:0]  bist_en;
