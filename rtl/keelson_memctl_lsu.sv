@@ -1,0 +1,332 @@
+// Load/store datapath from M1 to M3 with read-modify-write of partial stores.
+module keelson_memctl_lsu (
+  input  logic                           clk_i,
+  input  logic                           rst_ni,
+  input  logic                           scan_en_i,
+  input  logic                           refresh_i,
+  input  keelson_memctl_pkg::lsu_state_t voted_i,
+  output keelson_memctl_pkg::lsu_state_t state_o,
+
+  // Core
+  input  logic                           lsu_req_i,
+  input  logic                           lsu_we_i,
+  input  logic [1:0]                     lsu_size_i,
+  input  logic                           lsu_unsigned_i,
+  input  logic [31:0]                    lsu_addr_i,
+  input  logic [31:0]                    lsu_wdata_i,
+  output logic                           lsu_gnt_o,
+  output logic                           lsu_rvalid_o,
+  output logic [31:0]                    lsu_rdata_o,
+  output logic                           lsu_err_o,
+
+  // Peripherals and external bus
+  output logic                           preg_req_o,
+  output logic                           preg_we_o,
+  output logic [10:2]                    preg_addr_o,
+  output logic [31:0]                    preg_wdata_o,
+  input  logic [31:0]                    preg_rdata_i,
+  output logic                           xbus_req_o,
+  output logic                           xbus_we_o,
+  output logic [1:0]                     xbus_size_o,
+  output logic [31:0]                    xbus_addr_o,
+  output logic [31:0]                    xbus_wdata_o,
+  input  logic                           xbus_done_i,
+  input  logic [31:0]                    xbus_rdata_i,
+  input  logic                           xbus_err_i,
+
+  // Memory control registers
+  output logic                           own_write_o,
+  output logic [5:0]                     own_offset_o,
+  output logic [31:0]                    own_wdata_o,
+  output logic [5:0]                     own_read_offset_o,
+  input  logic [31:0]                    own_rdata_i,
+
+  // Bank request
+  input  logic                           memory_busy_i,
+  output logic                           issue_o,
+  output logic                           write_o,
+  output logic                           abort_o,
+  output logic                           store_o,
+  output logic                           lock_o,
+  output logic                           dmem_o,
+  output logic [2:0]                     bank_o,
+  output logic [7:0]                     row_o,
+  output logic [10:0]                    word_o,
+  output logic [31:0]                    data_o,
+  output logic [31:0]                    encode_data_o,
+  output logic [6:0]                     check_fix_o,
+  output logic                           slot_taken_o,
+
+  // Scrubber reads through the M3 decoder
+  input  logic                           scrub_want_i,
+  input  logic                           scrub_read_i,
+  input  logic                           scrub_quiet_i,
+  input  logic                           scrub_dmem_i,
+  input  logic [10:0]                    scrub_word_i,
+
+  // Bank read data and M3 outcome
+  input  logic [467:0]                   bank_rdata_i,
+  output logic                           read_valid_o,
+  output logic                           read_scrub_o,
+  output logic                           read_quiet_o,
+  output logic                           read_dmem_o,
+  output logic [10:0]                    read_word_o,
+  output logic                           read_corrected_o,
+  output logic                           read_uncorrectable_o
+);
+
+  import keelson_pkg::*;
+  import keelson_memctl_pkg::*;
+
+  lsu_state_t  state_q;
+  lsu_state_t  state_d;
+  logic        gclk;
+
+  logic        in_imem;
+  logic        in_dmem;
+  logic        in_xmem;
+  logic        in_periph;
+  logic        in_own;
+  logic        in_bank;
+  logic        word_size;
+  logic        fault;
+  logic        idle;
+  logic        partial_store;
+  logic        bank_access;
+  logic        rmw_read;
+  logic        rmw_commit;
+  logic        xbus_access;
+  logic        grant;
+  logic        load_m2;
+
+  logic [31:0] placed;
+  logic [3:0]  store_lanes;
+  logic [31:0] merged;
+  logic [31:0] raw_merged;
+  logic [31:0] kept_bits;
+  logic        store_data;
+
+  logic [38:0] m3_word;
+  logic [31:0] m3_corrected;
+  logic [6:0]  m3_syndrome;
+  logic [31:0] m3_flip;
+  logic        m3_single;
+  logic        m3_double;
+  logic [31:0] answer;
+  logic [7:0]  answer_byte;
+  logic [15:0] answer_half;
+
+  // CLOCK GATE
+  keelson_clock_gate u_gate_lsu (
+    .clk_i     (clk_i),
+    .en_i      (lsu_req_i | voted_i.rmw_wait | voted_i.rmw_write | voted_i.m2.valid | voted_i.m2.read
+                | voted_i.m3.valid | voted_i.m3.read | scrub_want_i | refresh_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk)
+  );
+
+  // ADDRESS DECODE
+  assign in_imem   = lsu_addr_i[31:13] == IMEM_BASE[31:13];
+  assign in_dmem   = lsu_addr_i[31:12] == DMEM_BASE[31:12];
+  assign in_xmem   = (lsu_addr_i[31:21] == PROM_BASE[31:21]) | (lsu_addr_i[31:21] == SRAM_BASE[31:21]);
+  assign in_periph = lsu_addr_i[31:11] == PERIPH_BASE[31:11];
+  assign in_own    = in_periph & (lsu_addr_i[10:8] == MEMCTL_OFFSET[10:8]);
+  assign in_bank   = in_imem | in_dmem;
+  assign word_size = lsu_size_i[1];
+
+  assign fault = ~(in_bank | in_xmem | in_periph) | (in_periph & lsu_we_i & ~word_size);
+
+  // ACCESS SEQUENCE
+  assign idle          = ~voted_i.rmw_wait & ~voted_i.rmw_write;
+  assign partial_store = lsu_we_i & ~word_size;
+  assign bank_access   = lsu_req_i & in_bank & ~memory_busy_i;
+  assign rmw_read      = bank_access & idle & partial_store;
+  assign rmw_commit    = lsu_req_i & voted_i.rmw_write;
+  assign xbus_access   = lsu_req_i & in_xmem;
+
+  assign grant = rmw_commit
+               | (lsu_req_i & idle & (fault | in_periph))
+               | (xbus_access & xbus_done_i)
+               | (bank_access & idle & ~partial_store);
+
+  assign load_m2 = grant | rmw_read;
+
+  // STORE DATA
+  // Bytes and halfwords are copied to every lane, so any lane select sees them.
+  always_comb begin
+    case (lsu_size_i)
+      2'd0:    placed = {4{lsu_wdata_i[7:0]}};
+      2'd1:    placed = {2{lsu_wdata_i[15:0]}};
+      default: placed = lsu_wdata_i;
+    endcase
+  end
+
+  always_comb begin
+    case (lsu_size_i)
+      2'd0:    store_lanes = 4'b0001 << lsu_addr_i[1:0];
+      2'd1:    store_lanes = lsu_addr_i[1] ? 4'b1100 : 4'b0011;
+      default: store_lanes = 4'b1111;
+    endcase
+  end
+
+  // Outside a read-modify-write no lane is replaced, so the corrected word passes for a scrub write-back.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      kept_bits[8*lane +: 8]  = {8{~(voted_i.rmw_write & store_lanes[lane])}};
+      merged[8*lane +: 8]     = kept_bits[8*lane] ? m3_corrected[8*lane +: 8] : placed[8*lane +: 8];
+      raw_merged[8*lane +: 8] = kept_bits[8*lane] ? m3_word[8*lane +: 8] : placed[8*lane +: 8];
+    end
+  end
+
+  // BANK REQUEST
+  // A read-modify-write over an uncorrectable word keeps its bank but drops the write enable.
+  assign issue_o      = bank_access & ~voted_i.rmw_wait;
+  assign write_o      = lsu_we_i & (word_size | voted_i.rmw_write);
+  assign abort_o      = voted_i.rmw_write & m3_double;
+  assign lock_o       = voted_i.rmw_wait;
+  assign dmem_o       = in_dmem;
+  assign bank_o       = in_dmem ? {1'b0, lsu_addr_i[3:2]} : lsu_addr_i[4:2];
+  assign row_o        = in_dmem ? lsu_addr_i[11:4] : lsu_addr_i[12:5];
+  assign word_o       = lsu_addr_i[12:2];
+  assign slot_taken_o = load_m2;
+
+  // WRITE DATA
+  // The data is chosen without the address decode, so a scrub write-back waits while any
+  // store is in M1.
+  assign store_o       = lsu_req_i & lsu_we_i;
+  assign store_data    = store_o & ~voted_i.rmw_write;
+  assign data_o        = store_data ? lsu_wdata_i : merged;
+  assign encode_data_o = store_data ? lsu_wdata_i : raw_merged;
+
+  // A corrected data bit in a kept lane changes the check bits by its column, the syndrome.
+  assign check_fix_o = (~store_data & (|(m3_flip & kept_bits))) ? m3_syndrome : 7'd0;
+
+  // PERIPHERALS AND EXTERNAL BUS
+  assign preg_req_o   = lsu_req_i & idle & in_periph & ~in_own & ~fault;
+  assign preg_we_o    = lsu_we_i;
+  assign preg_addr_o  = lsu_addr_i[10:2];
+  assign preg_wdata_o = lsu_wdata_i;
+
+  assign xbus_req_o   = xbus_access;
+  assign xbus_we_o    = lsu_we_i;
+  assign xbus_size_o  = lsu_size_i;
+  assign xbus_addr_o  = lsu_addr_i;
+  assign xbus_wdata_o = placed;
+
+  assign own_write_o       = lsu_req_i & idle & in_own & lsu_we_i & word_size;
+  assign own_offset_o      = lsu_addr_i[7:2];
+  assign own_wdata_o       = lsu_wdata_i;
+  assign own_read_offset_o = voted_i.m2.word[5:0];
+
+  // PIPELINE
+  always_comb begin
+    state_d = voted_i;
+
+    // Read-modify-write phases
+    state_d.rmw_wait  = rmw_read;
+    state_d.rmw_write = voted_i.rmw_wait & lsu_req_i;
+
+    // M1 to M2
+    state_d.m2.valid = 1'b0;
+    state_d.m2.read  = 1'b0;
+    state_d.m2.scrub = 1'b0;
+    state_d.m2.quiet = 1'b0;
+    state_d.m2.own   = 1'b0;
+    state_d.m2.preg  = 1'b0;
+    if (load_m2) begin
+      state_d.m2.valid       = grant;
+      state_d.m2.read        = rmw_read | (in_bank & ~lsu_we_i & ~fault);
+      state_d.m2.own         = in_own & ~lsu_we_i & ~fault;
+      state_d.m2.preg        = in_periph & ~in_own & ~lsu_we_i & ~fault;
+      state_d.m2.dmem        = in_dmem;
+      state_d.m2.error       = fault | (voted_i.rmw_write & m3_double) | (in_xmem & xbus_err_i);
+      state_d.m2.zero_extend = lsu_unsigned_i;
+      state_d.m2.size        = lsu_size_i;
+      state_d.m2.lane        = lsu_addr_i[1:0];
+      state_d.m2.word        = lsu_addr_i[12:2];
+    end else if (scrub_read_i) begin
+      state_d.m2.read  = 1'b1;
+      state_d.m2.scrub = 1'b1;
+      state_d.m2.quiet = scrub_quiet_i;
+      state_d.m2.dmem  = scrub_dmem_i;
+      state_d.m2.word  = scrub_word_i;
+    end
+
+    // M2 to M3
+    state_d.m3.valid       = voted_i.m2.valid;
+    state_d.m3.read        = voted_i.m2.read;
+    state_d.m3.scrub       = voted_i.m2.scrub;
+    state_d.m3.quiet       = voted_i.m2.quiet;
+    state_d.m3.dmem        = voted_i.m2.dmem;
+    state_d.m3.error       = voted_i.m2.error;
+    state_d.m3.zero_extend = voted_i.m2.zero_extend;
+    state_d.m3.size        = voted_i.m2.size;
+    state_d.m3.lane        = voted_i.m2.lane;
+    state_d.m3.word        = voted_i.m2.word;
+
+    // Read data of registers and the external bus
+    if (xbus_access & xbus_done_i) begin
+      state_d.data = xbus_rdata_i;
+    end else if (voted_i.m2.preg) begin
+      state_d.data = preg_rdata_i;
+    end else if (voted_i.m2.own) begin
+      state_d.data = own_rdata_i;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      state_q <= '0;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  assign state_o = state_q;
+
+  // M3 BANK MULTIPLEXER AND SEC-DED
+  always_comb begin
+    if (voted_i.m3.dmem) begin
+      m3_word = bank_rdata_i[312 + 39 * voted_i.m3.word[1:0] +: 39];
+    end else begin
+      m3_word = bank_rdata_i[39 * voted_i.m3.word[2:0] +: 39];
+    end
+  end
+
+  keelson_memctl_secded u_secded (
+    .word_i          (m3_word),
+    .address_i       (voted_i.m3.word),
+    .data_o          (m3_corrected),
+    .syndrome_o      (m3_syndrome),
+    .data_flip_o     (m3_flip),
+    .corrected_o     (m3_single),
+    .uncorrectable_o (m3_double)
+  );
+
+  // M3 ALIGNMENT
+  assign answer      = voted_i.m3.read ? m3_corrected : voted_i.data;
+  assign answer_byte = answer[8 * voted_i.m3.lane +: 8];
+  assign answer_half = voted_i.m3.lane[1] ? answer[31:16] : answer[15:0];
+
+  always_comb begin
+    case (voted_i.m3.size)
+      2'd0:    lsu_rdata_o = {{24{answer_byte[7] & ~voted_i.m3.zero_extend}}, answer_byte};
+      2'd1:    lsu_rdata_o = {{16{answer_half[15] & ~voted_i.m3.zero_extend}}, answer_half};
+      default: lsu_rdata_o = answer;
+    endcase
+  end
+
+  assign lsu_gnt_o    = grant;
+  assign lsu_rvalid_o = voted_i.m3.valid;
+  assign lsu_err_o    = voted_i.m3.valid & (voted_i.m3.error | (voted_i.m3.read & m3_double));
+
+  // M3 OUTCOME
+  assign read_valid_o          = voted_i.m3.read;
+  assign read_scrub_o          = voted_i.m3.scrub;
+  assign read_quiet_o          = voted_i.m3.quiet;
+  assign read_dmem_o           = voted_i.m3.dmem;
+  assign read_word_o           = voted_i.m3.word;
+  assign read_corrected_o      = voted_i.m3.read & m3_single;
+  assign read_uncorrectable_o  = voted_i.m3.read & m3_double;
+
+endmodule

@@ -1,0 +1,125 @@
+// State layout of the memory controller, one packed struct per sub-unit.
+package keelson_memctl_pkg;
+
+  // ZERO-FILL
+  typedef struct packed {
+    logic       start;  // set by reset, so the macro pins stay idle while in reset
+    logic       busy;
+    logic [7:0] row;
+  } zerofill_state_t;
+
+  // SCRUB INTERVAL
+  typedef struct packed {
+    logic        tick;
+    logic [19:0] count;
+  } timer_state_t;
+
+  // SCRUBBERS
+  typedef struct packed {
+    logic        due;
+    logic        inflight;
+    logic        cancel;
+    logic        pending;
+    logic [10:0] position;
+  } imem_scrub_state_t;
+
+  typedef struct packed {
+    logic        due;
+    logic        inflight;
+    logic        cancel;
+    logic        pending;
+    logic [9:0]  position;
+  } dmem_scrub_state_t;
+
+  // FETCH PIPELINE
+  typedef struct packed {
+    logic        f2_valid;
+    logic [10:0] f2_word;
+    logic        f3_valid;
+    logic [10:0] f3_word;
+  } fetch_state_t;
+
+  // LOAD/STORE PIPELINE
+  typedef struct packed {
+    logic        valid;     // answer due in M3
+    logic        read;      // bank read, decoded in M3
+    logic        scrub;     // scrubber read
+    logic        quiet;     // scrubber read again for its write-back, not counted
+    logic        own;       // memory control register read
+    logic        preg;      // peripheral register read
+    logic        dmem;
+    logic        error;
+    logic        zero_extend;
+    logic [1:0]  size;
+    logic [1:0]  lane;
+    logic [10:0] word;
+  } m2_state_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        read;
+    logic        scrub;
+    logic        quiet;
+    logic        dmem;
+    logic        error;
+    logic        zero_extend;
+    logic [1:0]  size;
+    logic [1:0]  lane;
+    logic [10:0] word;
+  } m3_state_t;
+
+  typedef struct packed {
+    logic        rmw_wait;
+    logic        rmw_write;
+    m2_state_t   m2;
+    m3_state_t   m3;
+    logic [31:0] data;
+  } lsu_state_t;
+
+  // PIN ECHO CHECK
+  typedef struct packed {
+    logic [11:0] sent;      // macro enable as sent
+    logic [11:0] parity;    // parity of write enable and address as sent
+    logic [11:0] mismatch;
+  } echo_state_t;
+
+  // READ EVENTS
+  typedef struct packed {
+    logic        fetch_corrected;
+    logic        fetch_double;
+    logic        read_corrected;
+    logic        read_double;
+    logic        read_dmem;
+    logic        error_dmem;
+    logic [10:0] error_word;
+  } events_state_t;
+
+  // REGISTERS AND COUNTS
+  typedef struct packed {
+    logic        scrub_enable;
+    logic [4:0]  scrub_k;
+    logic        inject_armed;
+    logic [6:0]  inject_mask;
+    logic [15:0] pin_faults;
+    logic [15:0] dmem_double;
+    logic [15:0] dmem_corrected;
+    logic [15:0] imem_double;
+    logic [15:0] imem_corrected;
+  } regs_state_t;
+
+  typedef struct packed {
+    regs_state_t       regs;
+    events_state_t     events;
+    echo_state_t       echo;
+    lsu_state_t        lsu;
+    fetch_state_t      fetch;
+    dmem_scrub_state_t dmem_scrub;
+    imem_scrub_state_t imem_scrub;
+    timer_state_t      timer;
+    zerofill_state_t   zerofill;
+  } memctl_state_t;
+
+  localparam int STATE_W  = $bits(memctl_state_t);
+  localparam int SAMPLE_W = 0;  // no pad input or synchronizer is sampled here
+
+endpackage
