@@ -69,10 +69,10 @@ package keelson_pkg;
     logic [6:0] check;
     check = 7'd0;
     for (int j = 0; j < 32; j++) begin
-      check ^= data[j] ? ecc39_column(j) : 7'd0;
+      check ^= data[j] ? ECC39_TABLE[7*j+:7] : 7'd0;
     end
     for (int i = 0; i < 11; i++) begin
-      check ^= word_address[i] ? ecc39_column(32 + i) : 7'd0;
+      check ^= word_address[i] ? ECC39_TABLE[7*(32+i)+:7] : 7'd0;
     end
     return check;
   endfunction
@@ -103,7 +103,7 @@ package keelson_pkg;
     logic [5:0] check;
     check = 6'd0;
     for (int j = 0; j < 16; j++) begin
-      check ^= data[j] ? ecc22_column(j) : 6'd0;
+      check ^= data[j] ? ECC22_TABLE[6*j+:6] : 6'd0;
     end
     return check;
   endfunction

@@ -1,0 +1,19 @@
+// Behavioural stand-ins for the kit cells that the RTL instantiates, for the unit benches only.
+
+module sg13g2_buf_16 (input wire A, output wire X);
+  assign #0.1 X = A;
+endmodule
+
+module sg13g2_dlygate4sd1_1 (input wire A, output wire X);
+  assign #0.2 X = A;
+endmodule
+
+module sg13g2_dlygate4sd3_1 (input wire A, output wire X);
+  assign #0.6 X = A;
+endmodule
+
+module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
+  reg enable_latch;
+  always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
