@@ -1,0 +1,280 @@
+// Machine-mode CSRs, trap entry and return, and the cycle and instruction counters.
+module keelson_core_csr
+  import keelson_core_pkg::*;
+(
+  input  logic                       clk_i,
+  input  logic                       rst_ni,
+  input  logic                       scan_en_i,
+  input  logic                       refresh_i,
+  output logic [CSR_W+CYCLE_W-1:0]   state_o,
+  input  logic [CSR_W+CYCLE_W-1:0]   peer0_i,
+  input  logic [CSR_W+CYCLE_W-1:0]   peer1_i,
+
+  input  logic                       irq_timer_i,
+  input  logic                       irq_external_i,
+  input  logic                       irq_pin_fault_i,
+
+  input  logic                       active_i,  // an instruction in X or a fault in W may act
+  input  logic                       csr_write_i,
+  input  logic [3:0]                 csr_index_i,
+  input  logic [1:0]                 csr_op_i,
+  input  logic [31:0]                csr_operand_i,
+  output logic [31:0]                csr_rdata_o,
+  input  logic                       retire_i,
+
+  input  logic                       trap_i,
+  input  logic                       trap_irq_i,
+  input  logic [4:0]                 trap_code_i,
+  input  logic [31:0]                trap_value_i,
+  input  logic [31:2]                trap_pc_i,
+  input  logic                       mret_i,
+
+  output logic [31:2]                mtvec_o,
+  output logic [31:2]                mepc_o,
+  output logic                       irq_o,       // an enabled interrupt is to be taken
+  output logic [4:0]                 irq_code_o,
+  output logic                       wake_o       // mip AND mie is non-zero
+);
+
+  // STATE AND VOTERS
+  csr_state_t   csr_q;
+  csr_state_t   csr_d;
+  csr_state_t   csr_v;
+  cycle_state_t cycle_q;
+  cycle_state_t cycle_d;
+  logic [CYCLE_LOW_W-1:0] cycle_low_q;
+  logic [63:CYCLE_LOW_W]  cycle_high_q;
+  logic [2:0]             cycle_ones_q;
+  cycle_state_t cycle_v;
+  logic [CSR_W+CYCLE_W-1:0] voted_bits;
+
+  keelson_voter #(
+    .WIDTH (CSR_W + CYCLE_W)
+  ) u_voter (
+    .a_i (state_o),
+    .b_i (peer0_i),
+    .c_i (peer1_i),
+    .y_o (voted_bits)
+  );
+
+  assign cycle_q = {cycle_ones_q, cycle_high_q, cycle_low_q};
+  assign state_o = {csr_q, cycle_q};
+  assign csr_v   = csr_state_t'(voted_bits[CSR_W+CYCLE_W-1:CYCLE_W]);
+  assign cycle_v = cycle_state_t'(voted_bits[CYCLE_W-1:0]);
+
+  // INTERRUPTS
+  logic [2:0] pending;
+
+  assign pending    = {csr_v.mip_pin_fault && csr_v.mie_pin_fault,
+                       irq_external_i && csr_v.mie_external,
+                       irq_timer_i && csr_v.mie_timer};
+  assign wake_o     = (pending != 3'd0);
+  assign irq_o      = csr_v.mie_bit && wake_o;
+  assign irq_code_o = pending[2] ? IRQ_PIN_FAULT : (pending[1] ? IRQ_EXTERNAL : IRQ_TIMER);
+
+  assign mtvec_o = csr_v.mtvec;
+  assign mepc_o  = csr_v.mepc;
+
+  // COUNTERS
+  // Both counters carry between 16-bit segments through registered all-ones
+  // flags, so no carry chain is longer than one segment. minstret takes each
+  // retirement a cycle late, to keep the late retire signal out of the counter,
+  // and reads add the pending one.
+  logic [63:0] cycle;
+  logic [63:0] cycle_next;
+  logic [63:0] instret;
+
+  assign cycle = {cycle_v.high, cycle_v.low};
+
+  always_comb begin
+    logic carry;
+    carry = csr_v.retired;
+    for (int k = 0; k < 4; k++) begin
+      instret[16 * k +: 16] = csr_v.minstret[16 * k +: 16] + {15'd0, carry};
+      if (k < 3) begin
+        carry = carry && csr_v.minstret_ones[k];
+      end
+    end
+  end
+
+  always_comb begin
+    logic carry;
+    cycle_next[7:0] = cycle_v.low + 8'd1;
+    carry = (cycle_v.low == 8'hFF);
+    cycle_next[15:8] = cycle_v.high[15:8] + {7'd0, carry};
+    carry = carry && cycle_v.ones[0];
+    cycle_next[31:16] = cycle_v.high[31:16] + {15'd0, carry};
+    carry = carry && cycle_v.ones[1];
+    cycle_next[47:32] = cycle_v.high[47:32] + {15'd0, carry};
+    carry = carry && cycle_v.ones[2];
+    cycle_next[63:48] = cycle_v.high[63:48] + {15'd0, carry};
+  end
+
+  // READ
+
+  always_comb begin
+    csr_rdata_o = '0;
+    unique case (csr_index_i)
+      CSR_MSTATUS:   csr_rdata_o = {19'd0, 2'b11, 3'd0, csr_v.mpie_bit, 3'd0, csr_v.mie_bit, 3'd0};
+      CSR_MISA:      csr_rdata_o = MISA_VALUE;
+      CSR_MIE:       csr_rdata_o = {15'd0, csr_v.mie_pin_fault, 4'd0, csr_v.mie_external, 3'd0, csr_v.mie_timer, 7'd0};
+      CSR_MTVEC:     csr_rdata_o = {csr_v.mtvec, 2'b00};
+      CSR_MSCRATCH:  csr_rdata_o = csr_v.mscratch;
+      CSR_MEPC:      csr_rdata_o = {csr_v.mepc, 2'b00};
+      CSR_MCAUSE:    csr_rdata_o = {csr_v.mcause_irq, 26'd0, csr_v.mcause_code};
+      CSR_MTVAL:     csr_rdata_o = csr_v.mtval;
+      CSR_MIP:       csr_rdata_o = {15'd0, csr_v.mip_pin_fault, 4'd0, irq_external_i, 3'd0, irq_timer_i, 7'd0};
+      CSR_MCYCLE:    csr_rdata_o = cycle[31:0];
+      CSR_MCYCLEH:   csr_rdata_o = cycle[63:32];
+      CSR_MINSTRET:  csr_rdata_o = instret[31:0];
+      CSR_MINSTRETH: csr_rdata_o = instret[63:32];
+      CSR_ONE:       csr_rdata_o = 32'd1;
+      default:       csr_rdata_o = '0;
+    endcase
+  end
+
+  // WRITE VALUE
+  logic [31:0] wdata;
+
+  always_comb begin
+    unique case (csr_op_i)
+      2'b10:   wdata = csr_rdata_o | csr_operand_i;
+      2'b11:   wdata = csr_rdata_o & ~csr_operand_i;
+      default: wdata = csr_operand_i;
+    endcase
+  end
+
+  // NEXT STATE
+  always_comb begin
+    csr_d = csr_v;
+    csr_d.minstret = instret;
+    csr_d.retired  = retire_i;
+
+    if (csr_write_i) begin
+      unique case (csr_index_i)
+        CSR_MSTATUS: begin
+          csr_d.mie_bit  = wdata[3];
+          csr_d.mpie_bit = wdata[7];
+        end
+        CSR_MIE: begin
+          csr_d.mie_timer     = wdata[7];
+          csr_d.mie_external  = wdata[11];
+          csr_d.mie_pin_fault = wdata[16];
+        end
+        CSR_MTVEC:     csr_d.mtvec = wdata[31:2];
+        CSR_MSCRATCH:  csr_d.mscratch = wdata;
+        CSR_MEPC:      csr_d.mepc = wdata[31:2];
+        CSR_MCAUSE: begin
+          csr_d.mcause_irq  = wdata[31];
+          csr_d.mcause_code = wdata[4:0];
+        end
+        CSR_MTVAL:     csr_d.mtval = wdata;
+        CSR_MIP:       csr_d.mip_pin_fault = wdata[16];
+        CSR_MINSTRET: begin
+          csr_d.minstret[31:0] = wdata;
+          csr_d.retired = 1'b0;
+        end
+        CSR_MINSTRETH: begin
+          csr_d.minstret[63:32] = wdata;
+          csr_d.retired = 1'b0;
+        end
+        default: ;
+      endcase
+    end
+
+    if (mret_i) begin
+      csr_d.mie_bit  = csr_v.mpie_bit;
+      csr_d.mpie_bit = 1'b1;
+    end
+
+    if (trap_i) begin
+      csr_d.mepc        = trap_pc_i;
+      csr_d.mcause_irq  = trap_irq_i;
+      csr_d.mcause_code = trap_code_i;
+      csr_d.mtval       = trap_value_i;
+      csr_d.mpie_bit    = csr_v.mie_bit;
+      csr_d.mie_bit     = 1'b0;
+      if (trap_irq_i && (trap_code_i == IRQ_PIN_FAULT)) begin
+        csr_d.mip_pin_fault = 1'b0;
+      end
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      csr_d.minstret_ones[k] = (csr_d.minstret[16 * k +: 16] == '1);
+    end
+
+    // a new pin fault wins over its clearing
+    if (irq_pin_fault_i) begin
+      csr_d.mip_pin_fault = 1'b1;
+    end
+  end
+
+  always_comb begin
+    cycle_d = cycle_v;
+    {cycle_d.high, cycle_d.low} = cycle_next;
+    if (csr_write_i && (csr_index_i == CSR_MCYCLE)) begin
+      cycle_d.low = wdata[CYCLE_LOW_W-1:0];
+      cycle_d.high[31:CYCLE_LOW_W] = wdata[31:CYCLE_LOW_W];
+      cycle_d.high[63:32] = cycle_v.high[63:32];
+    end
+    if (csr_write_i && (csr_index_i == CSR_MCYCLEH)) begin
+      cycle_d.high[63:32] = wdata;
+    end
+    cycle_d.ones[0] = (cycle_d.high[15:8] == '1);
+    cycle_d.ones[1] = (cycle_d.high[31:16] == '1);
+    cycle_d.ones[2] = (cycle_d.high[47:32] == '1);
+  end
+
+  // CLOCK GATES
+  logic csr_en;
+  logic csr_gclk;
+  logic cycle_en;
+  logic cycle_gclk;
+
+  assign csr_en   = refresh_i || active_i || irq_pin_fault_i || csr_v.retired;
+  assign cycle_en = refresh_i
+                 || (cycle_v.low == '1)
+                 || (active_i && ((csr_index_i == CSR_MCYCLE) || (csr_index_i == CSR_MCYCLEH)));
+
+  keelson_clock_gate u_gate_csr (
+    .clk_i     (clk_i),
+    .en_i      (csr_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (csr_gclk)
+  );
+
+  keelson_clock_gate u_gate_cycle (
+    .clk_i     (clk_i),
+    .en_i      (cycle_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (cycle_gclk)
+  );
+
+  always_ff @(posedge csr_gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      csr_q <= '0;
+    end else begin
+      csr_q <= csr_d;
+    end
+  end
+
+  // The low byte of mcycle counts every cycle, so it is not gated.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cycle_low_q <= '0;
+    end else begin
+      cycle_low_q <= cycle_d.low;
+    end
+  end
+
+  always_ff @(posedge cycle_gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cycle_high_q <= '0;
+      cycle_ones_q <= '0;
+    end else begin
+      cycle_high_q <= cycle_d.high;
+      cycle_ones_q <= cycle_d.ones;
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// Fetch requests to the instruction memory and the four-entry instruction buffer.
+module keelson_core_fetch
+  import keelson_core_pkg::*;
+(
+  input  logic               clk_i,
+  input  logic               rst_ni,
+  input  logic               scan_en_i,
+  input  logic               refresh_i,
+  output logic [FETCH_W-1:0] state_o,
+  input  logic [FETCH_W-1:0] peer0_i,
+  input  logic [FETCH_W-1:0] peer1_i,
+
+  input  logic               run_i,
+  input  logic               asleep_i,
+  input  logic               redirect_i,
+  input  logic [31:2]        target_i,
+  input  logic               pop_i,
+
+  output logic               running_o,
+  output logic               head_valid_o,
+  output logic [32:0]        head_o,
+  output logic [31:2]        decode_pc_o,
+
+  output logic               fetch_req_o,
+  output logic [12:2]        fetch_addr_o,
+  input  logic               fetch_gnt_i,
+  input  logic               fetch_rvalid_i,
+  input  logic [31:0]        fetch_rdata_i,
+  input  logic               fetch_err_i
+);
+
+  // STATE AND VOTER
+  fetch_state_t state_q;
+  fetch_state_t state_d;
+  fetch_state_t voted;
+  logic [FETCH_W-1:0] voted_bits;
+
+  keelson_voter #(
+    .WIDTH (FETCH_W)
+  ) u_voter (
+    .a_i (state_q),
+    .b_i (peer0_i),
+    .c_i (peer1_i),
+    .y_o (voted_bits)
+  );
+
+  assign voted   = fetch_state_t'(voted_bits);
+  assign state_o = state_q;
+
+  // REQUEST
+  // Entries already held plus answers still to come must fit the buffer, so an
+  // answer two cycles later always finds a free entry whatever D does.
+  logic [2:0] committed;
+  logic       room;
+  logic       in_imem;
+  logic       answer;
+
+  assign committed = voted.count + {2'd0, voted.pending1} + {2'd0, voted.pending2};
+  assign room      = committed < 3'd4;
+  assign in_imem   = !voted.fetch_outside && !voted.fetch_pc[13];
+
+  assign fetch_req_o  = voted.running && in_imem && room;
+  assign fetch_addr_o = voted.fetch_pc[12:2];
+  assign answer       = voted.pending2 && fetch_rvalid_i;
+
+  // BUFFER HEAD
+  assign running_o    = voted.running;
+  assign head_valid_o = (voted.count != 3'd0);
+  assign head_o       = voted.buffer[voted.read_ptr];
+  assign decode_pc_o  = voted.decode_pc;
+
+  // NEXT STATE
+  always_comb begin
+    state_d = voted;
+    state_d.running = voted.running || run_i;
+
+    if (redirect_i) begin
+      state_d.fetch_outside = (target_i[31:14] != '0);
+      state_d.fetch_pc  = target_i[13:2];
+      state_d.decode_pc = target_i;
+      state_d.pending1  = 1'b0;
+      state_d.pending2  = 1'b0;
+      state_d.count     = 3'd0;
+      state_d.read_ptr  = 2'd0;
+      state_d.write_ptr = 2'd0;
+    end else begin
+      state_d.pending1 = fetch_req_o && fetch_gnt_i;
+      state_d.pending2 = voted.pending1;
+
+      // only addresses inside the instruction memory are incremented
+      if (fetch_req_o && fetch_gnt_i) begin
+        state_d.fetch_pc = voted.fetch_pc + 12'd1;
+      end
+
+      if (answer) begin
+        state_d.buffer[voted.write_ptr] = {fetch_err_i, fetch_rdata_i};
+        state_d.write_ptr = voted.write_ptr + 2'd1;
+      end
+
+      if (pop_i) begin
+        state_d.read_ptr = voted.read_ptr + 2'd1;
+        state_d.decode_pc[13:2] = voted.decode_pc[13:2] + 12'd1;
+      end
+
+      state_d.count = voted.count + {2'd0, answer} - {2'd0, pop_i};
+    end
+  end
+
+  // CLOCK GATE
+  logic gate_en;
+  logic gclk;
+
+  assign gate_en = refresh_i
+                || (run_i && !voted.running)
+                || (voted.running && (!asleep_i || voted.pending1 || voted.pending2 || fetch_req_o));
+
+  keelson_clock_gate u_gate_fetch (
+    .clk_i     (clk_i),
+    .en_i      (gate_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      state_q <= '0;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+endmodule

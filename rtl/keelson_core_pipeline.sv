@@ -1,0 +1,510 @@
+// Decode, issue and bypass in D, execute in X, and the load/store stages M1 to W.
+module keelson_core_pipeline
+  import keelson_core_pkg::*;
+(
+  input  logic              clk_i,
+  input  logic              rst_ni,
+  input  logic              scan_en_i,
+  input  logic              refresh_i,
+  output logic [PIPE_W-1:0] state_o,
+  input  logic [PIPE_W-1:0] peer0_i,
+  input  logic [PIPE_W-1:0] peer1_i,
+
+  // instruction buffer
+  input  logic              running_i,
+  input  logic              head_valid_i,
+  input  logic [32:0]       head_i,
+  input  logic [31:2]       decode_pc_i,
+  output logic              pop_o,
+  output logic              redirect_o,
+  output logic [31:2]       target_o,
+  output logic              asleep_o,
+
+  // register bank
+  output logic [3:0]        raddr0_o,
+  output logic [3:0]        raddr1_o,
+  input  logic [31:0]       rdata0_i,
+  input  logic [31:0]       rdata1_i,
+  input  logic              refresh_busy_i,
+  output logic              rf_we_o,
+  output logic [3:0]        rf_waddr_o,
+  output logic [31:0]       rf_wdata_o,
+
+  // multiply and divide
+  output logic              md_active_o,
+  output logic              md_first_o,
+  output logic [2:0]        md_op_o,
+  output logic [31:0]       md_a_o,
+  output logic [31:0]       md_b_o,
+  input  logic              md_ready_i,
+  input  logic [31:0]       md_result_i,
+
+  // CSRs and traps
+  output logic              csr_active_o,
+  output logic              csr_write_o,
+  output logic [3:0]        csr_index_o,
+  output logic [1:0]        csr_op_o,
+  output logic [31:0]       csr_operand_o,
+  input  logic [31:0]       csr_rdata_i,
+  output logic              retire_o,
+  output logic              trap_o,
+  output logic              trap_irq_o,
+  output logic [4:0]        trap_code_o,
+  output logic [31:0]       trap_value_o,
+  output logic [31:2]       trap_pc_o,
+  output logic              mret_o,
+  input  logic [31:2]       mtvec_i,
+  input  logic [31:2]       mepc_i,
+  input  logic              irq_i,
+  input  logic [4:0]        irq_code_i,
+  input  logic              wake_i,
+
+  // loads and stores
+  output logic              lsu_req_o,
+  output logic              lsu_we_o,
+  output logic [1:0]        lsu_size_o,
+  output logic              lsu_unsigned_o,
+  output logic [31:0]       lsu_addr_o,
+  output logic [31:0]       lsu_wdata_o,
+  input  logic              lsu_gnt_i,
+  input  logic              lsu_rvalid_i,
+  input  logic [31:0]       lsu_rdata_i,
+  input  logic              lsu_err_i
+);
+
+  // STATE AND VOTER
+  pipe_state_t state_q;
+  pipe_state_t state_d;
+  pipe_state_t voted;
+  logic [PIPE_W-1:0] voted_bits;
+
+  keelson_voter #(
+    .WIDTH (PIPE_W)
+  ) u_voter (
+    .a_i (state_q),
+    .b_i (peer0_i),
+    .c_i (peer1_i),
+    .y_o (voted_bits)
+  );
+
+  assign voted   = pipe_state_t'(voted_bits);
+  assign state_o = state_q;
+
+  x_ctrl_t x_ctrl;
+
+  assign x_ctrl = voted.x_ctrl;
+
+  // X OPERANDS
+  // The one-cycle bypass from X/M1 and the load bypass from M3/W enter here.
+  logic [31:0] a;
+  logic [31:0] b;
+  logic [31:0] operand_b;
+
+  always_comb begin
+    unique case (voted.x_fwd_a)
+      FWD_M1:  a = voted.m1_result;
+      FWD_W:   a = voted.w_result;
+      default: a = voted.x_a;
+    endcase
+    unique case (voted.x_fwd_b)
+      FWD_M1:  b = voted.m1_result;
+      FWD_W:   b = voted.w_result;
+      default: b = voted.x_b;
+    endcase
+  end
+
+  assign operand_b = x_ctrl.use_imm ? voted.x_imm : b;
+
+  // ALU
+  logic [31:0] alu_result;
+  logic [31:0] sum;
+  logic        equal;
+  logic        less;
+  logic        less_unsigned;
+
+  keelson_core_alu u_alu (
+    .op_i            (x_ctrl.alu_op),
+    .a_i             (a),
+    .b_i             (operand_b),
+    .result_o        (alu_result),
+    .sum_o           (sum),
+    .equal_o         (equal),
+    .less_o          (less),
+    .less_unsigned_o (less_unsigned)
+  );
+
+  // BRANCHES
+  logic        condition;
+  logic        taken;
+  logic [31:0] jump_target;
+  logic        jump_misaligned;
+  logic        branch_misaligned;
+  logic        mem_misaligned;
+
+  always_comb begin
+    unique case (x_ctrl.funct3)
+      3'b000:  condition = equal;
+      3'b001:  condition = !equal;
+      3'b100:  condition = less;
+      3'b101:  condition = !less;
+      3'b110:  condition = less_unsigned;
+      default: condition = !less_unsigned;
+    endcase
+  end
+
+  assign taken           = x_ctrl.jal || (x_ctrl.branch && condition);
+  assign jump_target     = x_ctrl.jalr ? {sum[31:1], 1'b0} : voted.x_imm;
+  assign jump_misaligned   = (x_ctrl.jal && voted.x_imm[1]) || (x_ctrl.jalr && sum[1]);
+  assign branch_misaligned = x_ctrl.branch && condition && voted.x_imm[1];
+
+  always_comb begin
+    unique case (x_ctrl.funct3[1:0])
+      2'b00:   mem_misaligned = 1'b0;
+      2'b01:   mem_misaligned = sum[0];
+      default: mem_misaligned = (sum[1:0] != 2'b00);
+    endcase
+    mem_misaligned = mem_misaligned && (x_ctrl.load || x_ctrl.store);
+  end
+
+  // TRAPS AND STALLS
+  // An access fault reported in M3 is taken one cycle later, from W, and wins over X.
+  // A taken branch to a misaligned target traps without holding X back, so the
+  // branch comparison stays out of the advance of X.
+  logic w_trap;
+  logic take_irq;
+  logic x_exception;
+  logic x_trap;
+  logic x_busy;
+  logic m1_memory;
+  logic m1_hold;
+  logic x_advance;
+  logic x_free;
+  logic change_flow;
+
+  assign w_trap      = voted.w_valid && voted.w_err;
+  assign take_irq    = irq_i && !x_ctrl.wfi;
+  assign x_exception = voted.x_valid && !w_trap
+                    && (take_irq || x_ctrl.exc || jump_misaligned || mem_misaligned);
+  assign x_trap      = x_exception || (voted.x_valid && !w_trap && branch_misaligned);
+  assign x_busy      = (x_ctrl.muldiv && !md_ready_i) || (x_ctrl.wfi && !wake_i);
+  assign m1_memory   = voted.m1_valid && (voted.m1_load || voted.m1_store);
+  assign m1_hold     = m1_memory && !lsu_gnt_i;
+  assign x_advance   = voted.x_valid && !w_trap && !x_exception && !x_busy && !m1_hold;
+  assign x_free      = !voted.x_valid || x_advance;
+  assign change_flow = taken || x_ctrl.jalr || x_ctrl.fencei || x_ctrl.mret;
+
+  assign redirect_o = w_trap || x_trap || (x_advance && change_flow);
+
+  // a branch that traps for its target still leaves X, but is not counted
+  logic x_retire;
+
+  assign x_retire = x_advance && !branch_misaligned;
+
+  always_comb begin
+    if (w_trap || x_trap) begin
+      target_o = mtvec_i;
+    end else if (x_ctrl.mret) begin
+      target_o = mepc_i;
+    end else begin
+      target_o = jump_target[31:2];
+    end
+  end
+
+  assign asleep_o = voted.x_valid && x_ctrl.wfi && !wake_i
+                 && !voted.m1_valid && !voted.m2_valid && !voted.m3_valid && !voted.w_valid;
+
+  // TRAP ENTRY
+  always_comb begin
+    trap_o     = w_trap || x_trap;
+    trap_irq_o = 1'b0;
+    // a fetch fault carries its full address in x_imm
+    if (x_ctrl.exc && (x_ctrl.exc_cause == EXC_FETCH_FAULT)) begin
+      trap_pc_o = voted.x_imm[31:2];
+    end else begin
+      trap_pc_o = {19'd0, voted.x_pc};
+    end
+    if (w_trap) begin
+      trap_code_o  = voted.w_store ? EXC_STORE_FAULT : EXC_LOAD_FAULT;
+      trap_value_o = voted.w_result;
+      trap_pc_o    = {19'd0, voted.w_pc};
+    end else if (take_irq) begin
+      trap_irq_o   = 1'b1;
+      trap_code_o  = irq_code_i;
+      trap_value_o = '0;
+    end else if (x_ctrl.exc) begin
+      trap_code_o  = x_ctrl.exc_cause;
+      trap_value_o = voted.x_imm;
+    end else if (jump_misaligned || branch_misaligned) begin
+      trap_code_o  = EXC_FETCH_MISALIGNED;
+      trap_value_o = jump_target;
+    end else begin
+      trap_code_o  = x_ctrl.load ? EXC_LOAD_MISALIGNED : EXC_STORE_MISALIGNED;
+      trap_value_o = sum;
+    end
+  end
+
+  // CSR ACCESS AND RETIREMENT
+  assign csr_active_o  = (voted.x_valid && !asleep_o) || voted.w_err;
+  assign csr_write_o   = x_advance && x_ctrl.csr && x_ctrl.csr_write;
+  assign csr_index_o   = x_ctrl.csr_index;
+  assign csr_op_o      = x_ctrl.funct3[1:0];
+  assign csr_operand_o = a;
+  assign retire_o      = x_retire;
+  assign mret_o        = x_advance && x_ctrl.mret;
+
+  // MULTIPLY AND DIVIDE
+  // They take their operands from the D/X registers, never through the bypass.
+  assign md_active_o = voted.x_valid && x_ctrl.muldiv;
+  assign md_first_o  = voted.x_first;
+  assign md_op_o     = x_ctrl.funct3;
+  assign md_a_o      = voted.x_a;
+  assign md_b_o      = voted.x_b;
+
+  logic [31:0] x_result;
+
+  always_comb begin
+    if (x_ctrl.muldiv) begin
+      x_result = md_result_i;
+    end else if (x_ctrl.csr) begin
+      x_result = csr_rdata_i;
+    end else if (x_ctrl.link) begin
+      x_result = b;
+    end else begin
+      x_result = alu_result;
+    end
+  end
+
+  // D STAGE
+  d_ctrl_t     decoded;
+  d_ctrl_t     d_ctrl;
+  logic        d_out_of_imem;
+  logic        d_valid;
+  logic [31:0] d_pc;
+  logic [31:0] d_next_pc;
+
+  keelson_core_decode u_decode (
+    .instr_i (head_i[31:0]),
+    .ctrl_o  (decoded)
+  );
+
+  assign d_out_of_imem = (decode_pc_i[31:13] != '0);
+  assign d_valid       = head_valid_i || d_out_of_imem;
+  assign d_pc          = {decode_pc_i, 2'b00};
+  assign d_next_pc     = {decode_pc_i[31:14], decode_pc_i[13:2] + 12'd1, 2'b00};
+
+  always_comb begin
+    d_ctrl = decoded;
+    if (d_out_of_imem || head_i[32]) begin
+      d_ctrl = '0;
+      d_ctrl.x.exc = 1'b1;
+      d_ctrl.x.exc_cause = EXC_FETCH_FAULT;
+      d_ctrl.imm = d_pc;
+    end
+  end
+
+  assign raddr0_o = head_i[18:15];
+  assign raddr1_o = head_i[23:20];
+
+  // BYPASS SELECTION IN D
+  // A producer one ahead is taken in X from X/M1; a load one ahead in M3 is taken
+  // in X from M3/W. Older results are selected here. Multiply and divide read only
+  // the D/X registers, so they wait a cycle instead of using the bypass into X.
+  logic [1:0][3:0]  source;
+  logic [1:0]       source_used;
+  logic [1:0][31:0] bank_value;
+  logic [1:0]       operand_stall;
+  logic [1:0][1:0]  operand_fwd;
+  logic [1:0][31:0] operand_value;
+
+  assign source      = {d_ctrl.rs2, d_ctrl.rs1};
+  assign source_used = {d_ctrl.rs2_used, d_ctrl.rs1_used};
+  assign bank_value  = {rdata1_i, rdata0_i};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic hit_x;
+      logic hit_m1;
+      logic hit_m2;
+      logic hit_m3;
+      logic hit_w;
+
+      hit_x  = voted.x_valid && x_ctrl.rd_write && (x_ctrl.rd == source[i]);
+      hit_m1 = voted.m1_valid && voted.m1_rd_write && (voted.m1_rd == source[i]);
+      hit_m2 = voted.m2_valid && voted.m2_rd_write && (voted.m2_rd == source[i]);
+      hit_m3 = voted.m3_valid && voted.m3_rd_write && (voted.m3_rd == source[i]);
+      hit_w  = voted.w_valid && voted.w_rd_write && (voted.w_rd == source[i]);
+
+      operand_stall[i] = 1'b0;
+      operand_fwd[i]   = FWD_NONE;
+      operand_value[i] = bank_value[i];
+
+      if (!source_used[i] || (source[i] == 4'd0)) begin
+        operand_value[i] = '0;
+      end else if (hit_x) begin
+        operand_stall[i] = x_ctrl.load || d_ctrl.x.muldiv;
+        operand_fwd[i]   = FWD_M1;
+      end else if (hit_m1) begin
+        operand_stall[i] = voted.m1_load;
+        operand_value[i] = voted.m1_result;
+      end else if (hit_m2) begin
+        operand_stall[i] = voted.m2_load;
+        operand_value[i] = voted.m2_result;
+      end else if (hit_m3) begin
+        operand_stall[i] = voted.m3_load && d_ctrl.x.muldiv;
+        operand_fwd[i]   = voted.m3_load ? FWD_W : FWD_NONE;
+        operand_value[i] = voted.m3_result;
+      end else if (hit_w) begin
+        operand_value[i] = voted.w_result;
+      end
+    end
+  end
+
+  // ISSUE
+  // D/X loads whenever X is free; the late redirect only clears x_valid, and
+  // the buffer pop is overridden by the redirect in the fetch unit.
+  logic d_stall;
+  logic d_take;
+  logic d_issue;
+
+  assign d_stall = (operand_stall != 2'b00) || (refresh_busy_i && d_ctrl.rs1_used);
+  assign d_take  = d_valid && !d_stall && x_free;
+  assign d_issue = d_take && !redirect_o;
+  assign pop_o   = d_take && head_valid_i;
+
+  logic [31:0] d_a;
+  logic [31:0] d_b;
+  logic [31:0] d_imm;
+
+  always_comb begin
+    unique case (d_ctrl.a_sel)
+      A_PC:    d_a = d_pc;
+      A_ZERO:  d_a = '0;
+      A_UIMM:  d_a = {27'd0, head_i[19:15]};
+      default: d_a = operand_value[0];
+    endcase
+    unique case (d_ctrl.imm_sel)
+      IMM_TARGET: d_imm = d_pc + d_ctrl.imm;
+      IMM_NEXT:   d_imm = d_next_pc;
+      default:    d_imm = d_ctrl.imm;
+    endcase
+  end
+
+  assign d_b = d_ctrl.b_next_pc ? d_next_pc : operand_value[1];
+
+  // NEXT STATE
+  always_comb begin
+    state_d = voted;
+
+    // D/X
+    if (x_free) begin
+      state_d.x_valid = d_issue;
+      if (d_take) begin
+        state_d.x_first = 1'b1;
+        state_d.x_pc    = decode_pc_i[12:2];
+        state_d.x_a     = d_a;
+        state_d.x_b     = d_b;
+        state_d.x_imm   = d_imm;
+        state_d.x_fwd_a = (d_ctrl.a_sel == A_RS1) ? operand_fwd[0] : FWD_NONE;
+        state_d.x_fwd_b = d_ctrl.b_next_pc ? FWD_NONE : operand_fwd[1];
+        state_d.x_ctrl  = d_ctrl.x;
+      end
+    end else begin
+      // X holds: keep the bypassed operands, since their producers move on
+      state_d.x_first = 1'b0;
+      state_d.x_a     = a;
+      state_d.x_b     = b;
+      state_d.x_fwd_a = FWD_NONE;
+      state_d.x_fwd_b = FWD_NONE;
+    end
+    if (w_trap || x_trap) begin
+      state_d.x_valid = 1'b0;
+    end
+
+    // X/M1
+    if (w_trap) begin
+      state_d.m1_valid = 1'b0;
+    end else if (!m1_hold) begin
+      state_d.m1_valid = x_advance;
+      if (x_advance) begin
+        state_d.m1_rd_write = x_ctrl.rd_write;
+        state_d.m1_rd       = x_ctrl.rd;
+        state_d.m1_load     = x_ctrl.load;
+        state_d.m1_store    = x_ctrl.store;
+        state_d.m1_size     = x_ctrl.funct3[1:0];
+        state_d.m1_unsigned = x_ctrl.funct3[2];
+        state_d.m1_pc       = voted.x_pc;
+        state_d.m1_result   = x_result;
+        state_d.m1_wdata    = b;
+      end
+    end
+
+    // M1/M2
+    state_d.m2_valid = !w_trap && voted.m1_valid && !m1_hold;
+    if (state_d.m2_valid) begin
+      state_d.m2_rd_write = voted.m1_rd_write;
+      state_d.m2_rd       = voted.m1_rd;
+      state_d.m2_load     = voted.m1_load;
+      state_d.m2_store    = voted.m1_store;
+      state_d.m2_pc       = voted.m1_pc;
+      state_d.m2_result   = voted.m1_result;
+    end
+
+    // M2/M3
+    state_d.m3_valid = !w_trap && voted.m2_valid;
+    if (state_d.m3_valid) begin
+      state_d.m3_rd_write = voted.m2_rd_write;
+      state_d.m3_rd       = voted.m2_rd;
+      state_d.m3_load     = voted.m2_load;
+      state_d.m3_store    = voted.m2_store;
+      state_d.m3_pc       = voted.m2_pc;
+      state_d.m3_result   = voted.m2_result;
+    end
+
+    // M3/W
+    // A faulting access keeps its address in w_result for mtval.
+    state_d.w_valid = !w_trap && voted.m3_valid;
+    state_d.w_err   = state_d.w_valid && (voted.m3_load || voted.m3_store) && lsu_err_i;
+    if (state_d.w_valid) begin
+      state_d.w_rd_write = voted.m3_rd_write;
+      state_d.w_rd       = voted.m3_rd;
+      state_d.w_store    = voted.m3_store;
+      state_d.w_pc       = voted.m3_pc;
+      state_d.w_result   = (voted.m3_load && lsu_rvalid_i && !lsu_err_i) ? lsu_rdata_i : voted.m3_result;
+    end
+  end
+
+  // LOADS AND STORES
+  assign lsu_req_o      = m1_memory && !w_trap;
+  assign lsu_we_o       = voted.m1_store;
+  assign lsu_size_o     = voted.m1_size;
+  assign lsu_unsigned_o = voted.m1_unsigned;
+  assign lsu_addr_o     = voted.m1_result;
+  assign lsu_wdata_o    = voted.m1_wdata;
+
+  // WRITE-BACK
+  assign rf_we_o    = voted.w_valid && voted.w_rd_write && !voted.w_err;
+  assign rf_waddr_o = voted.w_rd;
+  assign rf_wdata_o = voted.w_result;
+
+  // CLOCK GATE
+  logic gate_en;
+  logic gclk;
+
+  assign gate_en = refresh_i || (running_i && !asleep_o);
+
+  keelson_clock_gate u_gate_pipe (
+    .clk_i     (clk_i),
+    .en_i      (gate_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      state_q <= '0;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+// Register bank x1 to x15 of one copy, with voted read ports and a slow refresh.
+module keelson_core_regbank
+  import keelson_core_pkg::*;
+(
+  input  logic                 clk_i,
+  input  logic                 rst_ni,
+  input  logic                 scan_en_i,
+  input  logic                 refresh_i,
+  output logic [REFRESH_W-1:0] state_o,
+  input  logic [REFRESH_W-1:0] peer0_i,
+  input  logic [REFRESH_W-1:0] peer1_i,
+
+  input  logic [3:0]           raddr0_i,
+  input  logic [3:0]           raddr1_i,
+  output logic [31:0]          rdata0_o,
+  output logic [31:0]          rdata1_o,
+  output logic                 refresh_busy_o,
+
+  input  logic                 we_i,
+  input  logic [3:0]           waddr_i,
+  input  logic [31:0]          wdata_i,
+
+  output logic [63:0]          rf_rdata_o,
+  input  logic [63:0]          rf_peer0_i,
+  input  logic [63:0]          rf_peer1_i
+);
+
+  // REFRESH STATE AND VOTER
+  refresh_state_t state_q;
+  refresh_state_t state_d;
+  refresh_state_t voted;
+  logic [REFRESH_W-1:0] voted_bits;
+
+  keelson_voter #(
+    .WIDTH (REFRESH_W)
+  ) u_voter (
+    .a_i (state_q),
+    .b_i (peer0_i),
+    .c_i (peer1_i),
+    .y_o (voted_bits)
+  );
+
+  assign voted   = refresh_state_t'(voted_bits);
+  assign state_o = state_q;
+
+  // A pending refresh takes read port 0 and the write port in a cycle without write-back.
+  logic refresh_now;
+
+  assign refresh_now    = voted.pending && !we_i;
+  assign refresh_busy_o = refresh_now;
+
+  always_comb begin
+    state_d = voted;
+    state_d.pending = refresh_i || (voted.pending && !refresh_now);
+    if (refresh_now) begin
+      state_d.index = (voted.index == 4'd15) ? 4'd1 : voted.index + 4'd1;
+    end
+  end
+
+  logic refresh_en;
+  logic refresh_gclk;
+
+  assign refresh_en = refresh_i || voted.pending;
+
+  keelson_clock_gate u_gate_refresh (
+    .clk_i     (clk_i),
+    .en_i      (refresh_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (refresh_gclk)
+  );
+
+  always_ff @(posedge refresh_gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      state_q <= refresh_state_t'({1'b0, 4'd1});
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  // READ PORTS
+  logic [31:0]       bank [16];
+  logic [3:0]        port0_addr;
+  logic [31:0]       port0;
+  logic [31:0]       port1;
+
+  assign port0_addr = refresh_now ? voted.index : raddr0_i;
+  assign bank[0]    = '0;
+  assign port0      = bank[port0_addr];
+  assign port1      = bank[raddr1_i];
+
+  assign rf_rdata_o = {port1, port0};
+
+  keelson_voter #(
+    .WIDTH (64)
+  ) u_port_voter (
+    .a_i (rf_rdata_o),
+    .b_i (rf_peer0_i),
+    .c_i (rf_peer1_i),
+    .y_o ({rdata1_o, rdata0_o})
+  );
+
+  // WRITE PORT
+  // Each entry has its own gate, so an entry loads the shared write data only when addressed.
+  logic [31:0] write_data;
+
+  assign write_data = refresh_now ? rdata0_o : wdata_i;
+
+  for (genvar i = 1; i < 16; i++) begin : g_entry
+    logic        entry_we;
+    logic        entry_gclk;
+    logic [31:0] entry_q;
+
+    assign entry_we = (we_i && (waddr_i == i[3:0])) || (refresh_now && (voted.index == i[3:0]));
+
+    keelson_clock_gate u_gate_entry (
+      .clk_i     (clk_i),
+      .en_i      (entry_we),
+      .test_en_i (scan_en_i),
+      .gclk_o    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk or negedge rst_ni) begin
+      if (!rst_ni) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= write_data;
+      end
+    end
+
+    assign bank[i] = entry_q;
+  end
+
+endmodule
