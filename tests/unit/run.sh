@@ -4,6 +4,7 @@ set -euo pipefail
 name=$1
 folder=$2
 cd "$(dirname "$0")/../.."
+mkdir -p "$folder"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
