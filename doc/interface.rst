@@ -141,8 +141,11 @@ leaves the others running.
      - The clk domain
 
 ``rst_n`` is asserted asynchronously through a glitch filter in front of each
-synchronizer, so a low pulse shorter than the filter delay (2 ns) does not reset any
-copy. Release is synchronous to each tree through two flops.
+synchronizer: the pin and a copy of it delayed by four delay cells must both be low. The
+delay is about 2.4 ns at the slow corner, 1.5 ns typical and 1.0 ns at the fast corner,
+so a low pulse under 1 ns resets no tree at any corner. Release is synchronous: tree S
+releases through the majority of three synchronizers, and each copy then through two
+flops of its own tree.
 
 A board ``rst_n`` returns ``mem_cs_n``, ``mem_oe_n``, ``mem_we_n`` and ``mem_ale`` to
 inactive at once, and keeps driving ``mem_ad`` and ``mem_cb`` with their last values for
@@ -231,7 +234,8 @@ System, base 0x4000_0000
      - PRESCALE
      - 15:0 RW
      - 132
-     - The prescaler tick comes every PRESCALE + 1 cycles (1 MHz after reset)
+     - The prescaler tick comes every PRESCALE + 1 cycles (1 MHz after reset); a write
+       restarts the count
 
 Timer, base 0x4000_0100
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +281,8 @@ Watchdog, base 0x4000_0200
      - WDOG_CTRL
      - 0 RW enable
      - 0
-     - Once set, it stays set until the next clk-domain reset
+     - Once set, it stays set until the next clk-domain reset. While disabled, a RELOAD
+       write also loads COUNT
    * - 0x04
      - WDOG_RELOAD
      - 23:0 RW
@@ -294,7 +299,9 @@ Watchdog, base 0x4000_0200
      - RELOAD
      - Counts down by one on each prescaler tick while enabled
 
-When the count reaches zero the watchdog requests a clk-domain reset. The request waits
+On a tick that takes the count from 1 to 0, or finds it at 0, the watchdog expires and
+requests a clk-domain reset. The expiry is not cancelled by a later kick, and no new bus
+cycle starts once it has expired. The request waits
 until the external bus is idle (the cycle in progress ends, with its strobes returned to
 inactive), then resets the domain exactly as ``rst_n`` does and sets RESET_CAUSE.watchdog.
 A kick in the same cycle as the expiry wins.
@@ -317,13 +324,15 @@ first. A bit lasts DIVISOR strobe periods (3 x DIVISOR cycles).
      - UART_DATA
      - 7:0 RW
      - 0
-     - Write: byte to send, taken only while TX_READY. Read: received byte, clears RX_VALID
+     - Write: byte to send into a one-byte holding register, taken only while TX_READY.
+       Read: received byte, clears RX_VALID
    * - 0x04
      - UART_STATUS
      - 0 RO TX_READY, 1 RO TX_IDLE, 2 RO RX_VALID, 3 W1C RX_OVERRUN, 4 W1C RX_FRAME
      - 0x3
-     - A byte received while RX_VALID is set is lost and sets RX_OVERRUN; a stop bit read
-       low sets RX_FRAME
+     - TX_READY: holding register empty. TX_IDLE: nothing held or sending. A byte
+       received while RX_VALID is set is lost and sets RX_OVERRUN; a byte whose stop bit
+       reads low is kept and sets RX_FRAME
    * - 0x08
      - UART_DIVISOR
      - 15:0 RW
@@ -375,7 +384,9 @@ GPIO, base 0x4000_0500
      - GPIO_IRQ_PENDING
      - 8:0 W1C
      - 0
-     - Set by a rising edge of GPIO_IN; an edge in the cycle of a clearing write stays set
+     - Set by every rising edge of GPIO_IN, whatever the enables, which only mask the
+       interrupt; a clearing write wins over an edge in the same cycle. The synchronizer
+       resets to ones, so a pin high at reset gives no edge
 
 Outputs change at the next strobe after the write.
 
@@ -394,7 +405,8 @@ Memory control, base 0x4000_0600
      - SCRUB_CTRL
      - 4:0 RW k, 8 RW enable
      - k = 12, enable = 1
-     - Each scrubber reads one word every 2^k cycles; k is held within 4 to 20
+     - The scrubbers read one word every 2^k cycles from one shared interval counter
+       (IMEM first when both are due); k outside 4 to 20 is clamped to the nearer limit
    * - 0x04
      - IMEM_CORRECTED
      - 15:0 RO, write clears
@@ -419,18 +431,20 @@ Memory control, base 0x4000_0600
      - ECC_INJECT
      - 6:0 RW mask, 31 RW armed
      - 0
-     - While armed, the next store to IMEM or DMEM has its check bits XORed with the
-       mask, and armed clears
+     - While armed, the next word or partial store that writes IMEM or DMEM has its check
+       bits XORed with the mask, and armed clears (boot and scrub writes are not touched)
    * - 0x18
      - ERROR_ADDR
      - 31:0 RO
      - 0
-     - Byte address of the last uncorrectable word met by a fetch or load
+     - Word address of the last uncorrectable word met by a fetch, load or partial-store
+       read (a load wins over a fetch in one cycle; the scrubber does not set it)
    * - 0x1C
      - PIN_FAULTS
      - 15:0 RO, write clears
      - 0
-     - Macro accesses whose pins differed from the voted request, saturating
+     - Macro accesses whose registered enable differed from a copy's request, or whose
+       registered WEN and address differed in parity, one count for each bank, saturating
 
 A counter write in the same cycle as an event clears the counter and loses the event. A
 ring update that clears the counts wins over a software write in the same cycle.
@@ -527,7 +541,12 @@ state count of the chip select.
      - ``mem_oe_n`` and ``mem_cs_n`` high
      - ``mem_we_n`` and ``mem_cs_n`` high, data still driven
        
-The halfword address is the byte address bits 20:1 within the chip select's 2 MB. A word
+The halfword address is the byte address bits 20:1 within the chip select's 2 MB, and
+``mem_a`` is held through the whole cycle. Note that ``mem_ale`` falls at the edge where
+``mem_ad`` turns from address to data, so the board's address latch must have no hold
+time beyond the pad skew. A read whose halfword is uncorrectable ends the access with a
+load access fault; the other halfword of a word is still read. When the read of a
+byte store's read-modify-write is uncorrectable, the write is skipped. A word
 access is two bus cycles, low halfword first. A halfword store is one write cycle. A byte
 store is a read-modify-write of its halfword: a read cycle, then a write cycle with the
 merged halfword and new check bits, with no other cycle between them. A word store whose
@@ -556,8 +575,9 @@ rising edge). ``spi_sck`` is high for one strobe period and low for one, so a bi
    * - N + 2
      - Checksum: the 32-bit sum of the N image words and the checksum is zero
 
-A wrong magic, length or checksum increments BOOT_STATUS.failed (saturating) and the
-loader starts again after 65,536 cycles. ``spi_cs_n`` goes high between attempts and
+Image words are written to IMEM as they arrive, before the checksum is known. A wrong
+magic, length or checksum increments BOOT_STATUS.failed (saturating) and the loader
+starts again after 65,536 cycles. ``spi_cs_n`` goes high between attempts and
 after success. The core starts at 0x0000_0000 after the first good image. The boot
 loader writes IMEM with priority over the scrubber, which starts after boot.
 
@@ -640,7 +660,8 @@ and writes the copy-gate injection and counter clear. A transfer is framed by
 
 The read fields of bits 31:0 read zero; what is shifted in at 31:0 is what is written.
 An update whose KEY is not 0xA5, or that arrives while the clk domain is in reset, is
-dropped. A second INJECT_ARM while INJECT_BUSY is dropped. A disagreement counter
+dropped, and so is an update from a frame that ended before its 8th edge or that finds
+the previous handshake still open. A frame with VALID = 0 reads zero in every field. A second INJECT_ARM while INJECT_BUSY is dropped. A disagreement counter
 saturates at 0xFFFF. CLEAR in the same cycle as a counted event clears the counter.
 
 While a copy gate is closed by injection that copy stops and the other two outvote it;
@@ -672,20 +693,28 @@ selected.
      - BYPASS
      - 1 bit
 
-A BIST run holds all three copies in reset from its start until the next ``rst_n``,
+A BIST run holds all three copies in reset from its start until the next ``rst_n`` or
+Test-Logic-Reset (leaving Test-Logic-Reset after a run therefore restarts the copies with
+zero-fill and boot),
 writes and checks every macro with March C- (up 0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) through the macros' BIST ports at the clk rate, and sets done and a
 fail bit for each macro that read a wrong value. A run takes 2,600 clk cycles. The chip
 needs ``rst_n`` and a new boot afterwards, since BIST overwrites the memories. ``trst_n``
 or Test-Logic-Reset aborts a run; the BIST engine and its outputs stay in reset there, so
-an upset cannot start BIST in flight. Scrubbers, loads and fetch are stopped for the whole
+an upset cannot start BIST in flight. ``rst_n`` also aborts a run. Done and the fail bits
+are cleared only by Test-Logic-Reset, and the fail bits read 0 until done is set. A run
+starts on the rising edge of the MBIST_RUN selection, so a second run needs another
+instruction in between. Scrubbers, loads and fetch are stopped for the whole
 run, since the copies are in reset.
 
 Interrupts and traps
 --------------------
 
 The core is RV32EM with Zicsr, machine mode only. mtvec is direct (all traps to BASE),
-reset value 0.
+reset value 0. Traps are taken in X. An interrupt is taken on the instruction in X,
+which does not execute, so mepc holds its address; a MUL or DIV in progress is abandoned
+and runs again after mret. Interrupts are taken in the order memory pin fault, external,
+timer.
 
 .. list-table::
    :header-rows: 1
@@ -704,14 +733,30 @@ reset value 0.
 
 The CSRs are mstatus (MIE, MPIE; MPP reads 3), misa (0x4000_1010), mie and mip (bits 7,
 11, 16), mtvec, mscratch, mepc, mcause, mtval, mcycle, mcycleh, minstret, minstreth,
-their read-only aliases cycle, cycleh, instret, instreth, and mvendorid, marchid, mimpid
-(1) and mhartid (0). Any other CSR, and any use of x16 to x31, raises an illegal
-instruction exception.
+their read-only aliases cycle, cycleh, instret, instreth, and mvendorid (0), marchid (0),
+mimpid (1) and mhartid (0). Any other CSR, a write to a read-only CSR, and any use of x16
+to x31 raise an illegal instruction exception. csrrs and csrrc with x0 or a zero
+immediate only read. mtvec and mepc bits 1:0 read 0; mcause keeps bit 31 and bits 4:0;
+writes to misa and to mip bits 7 and 11 are ignored, and a pin fault in the cycle of a
+write that clears mip bit 16 leaves it set. mtval is 0 for ecall and ebreak, the
+instruction for an illegal instruction, and the address for fetch, misaligned and access
+faults. A jump or taken branch to a misaligned target traps on itself (cause 0, mtval the
+target). fence is a no-op; fence.i continues at the next instruction after emptying the
+fetch stages. minstret counts an instruction when it leaves X.
 
 WFI waits until an enabled interrupt is pending (mip AND mie non-zero), whatever
-mstatus.MIE says. A load that meets an uncorrectable word traps when it reaches M3; the
-two instructions behind it have by then made their memory accesses, so the trap is
-imprecise for a store or a UART data read that follows a load within two instructions.
+mstatus.MIE says. If MIE is set, the interrupt is then taken on the next instruction, so
+mepc holds the WFI's address plus 4.
+
+An access fault reported by the memory side (an uncorrectable word, a bad address, a
+byte or halfword store to a peripheral) is taken one cycle after the access reaches M3,
+with mepc the faulting instruction and mtval its byte address. The two younger
+instructions then in M3 and M2 have made their memory accesses if they are loads or
+stores, but write no register; the one in M1 never makes its access; the one in X is
+dropped. CSR writes, mret and minstret counts of the three younger instructions have
+already taken effect. The trap is therefore imprecise for a store, a UART data read or a
+CSR write within three instructions after a faulting access. A byte or halfword store
+onto an uncorrectable word writes nothing, raises a store access fault and is counted.
 
 Where requests meet
 -------------------
@@ -728,8 +773,12 @@ Where requests meet
        fetch, then scrubber read and write-back
    * - Store (or read-modify-write, or boot write) against a pending scrub write-back to
      the same word
-     - Any write to the word after the scrub read was issued cancels the write-back, so
-       the newer data stays
+     - Any write to the word from the cycle after the scrub read is granted up to the
+       write-back's own cycle cancels the write-back, so the newer data stays. A scrubber
+       keeps one word open until its write-back or cancel; the write-back goes in the
+       cycle in which the read's answer is checked, if no other master wants the bank and
+       no store is in M1, and never inside a read-modify-write; otherwise the word is
+       read again later
    * - Read-modify-write of a partial store
      - Its read and write are two cycles apart and the bank takes no other access between
        them

@@ -324,7 +324,25 @@ two cycles.
 
 A read register is valid only in the cycle after its access, since the next access to
 that bank overwrites it, so each copy holds every fetched word in its own instruction
-buffer, and F1 stops while the buffer and the fetches in flight would overflow it.
+buffer. F3 always takes its word into the buffer in cycle R + 2, or drops it if a
+redirect made it stale; the read register is never read later. F1 requests only while
+the buffer entries (D's included), the live fetches in F2 and F3, and the new one come to
+at most four, with no credit for D issuing in the same cycle; in steady flow this still
+allows one fetch a cycle.
+
+A redirect (taken branch or jump, trap, mret, fence.i) happens in the cycle its
+instruction leaves X. At that edge the buffer is emptied, F3's word is dropped, and
+every fetch granted up to and including that cycle is stale, including the one F1 is
+granted in the redirect cycle, since ``fetch_req_o`` comes from voted state.
+
+D holds a consumer of a load while the load is in X, M1 or M2, not for a fixed count, so
+a load held in M1 by a bus access keeps its consumer waiting. With no holds this gives
+four cycles from load to use; the rule applies to store data too. A MUL or DIV whose
+operand comes from the instruction directly ahead, or from a load then in M3, issues one
+cycle later, so a chain of dependent MULs takes 32 / ``MUL_BITS`` + 1 cycles each.
+
+The register-bank refresh uses a cycle with no write-back, and stalls D for that cycle
+only if D reads rs1.
 
 Memories
 --------
@@ -337,11 +355,24 @@ After every clk-domain reset the zero-fill sequencer writes the zero word of its
 (data 0 with the check bits of its address) to every row of all twelve macros in
 parallel, 256 cycles, before the boot loader starts.
 
-Each memory has its own scrubber in each copy. Once boot is done it reads one word every
-2^k cycles, in row order across the banks, at the lowest priority. A word with a single
-error is written back corrected in a later free cycle of its bank. Any write to that word
-from the scrub read onwards cancels the write-back. Corrections and uncorrectable words
-are counted by every master.
+Each memory has its own scrubber in each copy. Once boot is done the scrubbers read one
+word every 2^k cycles, from one shared interval counter, in row order across the banks,
+at the lowest priority; a scrub read goes through the load/store path, so it takes a
+cycle in which M1 starts no access and the bank is free. A word with a single error is
+written back corrected in the cycle its answer is checked, if the bank is free and no
+store is in M1, and otherwise read again later; there is no word buffer. Any write to
+that word from the cycle after the scrub read up to the write-back cancels it.
+Corrections and uncorrectable words are counted for every master's read, so a count can
+rise by two in one cycle.
+
+Zero-fill starts one cycle after the copy's reset is released, so the macro pins stay idle
+in reset and during BIST; loads and stores wait while zero-fill or a boot write runs.
+
+The pin echo check compares each macro's registered enable exactly with every copy's own
+request, and the registered WEN and address by parity. That catches any single wrong pin
+or a single upset in the echo register; an exact compare of all ten pins would cost about
+500 cells a copy. A mismatch raises ``irq_pin_fault_o`` in cycle R + 2 and counts once
+for each bank.
 
 Clocks and resets
 -----------------

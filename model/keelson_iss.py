@@ -409,7 +409,7 @@ class Machine:
 
     def pending_interrupt(self):
         pending = self.mip() & self.mie
-        for irq in (IRQ_EXTERNAL, IRQ_TIMER, IRQ_PIN_FAULT):
+        for irq in (IRQ_PIN_FAULT, IRQ_EXTERNAL, IRQ_TIMER):
             if pending >> irq & 1:
                 return irq
         return None

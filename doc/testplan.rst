@@ -1,0 +1,231 @@
+Keelson-MCU test plan
+=====================
+
+The chip-level testbench, ``keelson_tb`` in ``tb/keelson_tb.sv``, sees ``keelson`` only at its
+pads, as a flight board would. It boots every test program from a SPI flash model, runs it
+against models of the external PROM and SRAM, the two UART partners, the GPIO board levels,
+a JTAG master and a ring master, and checks what comes back against the Keelson-MCU interface
+note. It never looks inside the design. Each run is one plusarg, ``+test=NAME``, and boots
+``tests/cases/NAME.hex``. ``+period_ns`` sets the clk period (7.518 ns by default). ``rclk``
+runs at 40 ns and ``tck`` at 100 ns, started at unrelated phases.
+
+Board models
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Model
+   * - ``tb/keelson_spi_flash.sv``
+     - Boot flash in SPI mode 0. Loads the image with ``$readmemh``, checks the read command
+       (0x03, address 0) and counts transfers and complete image reads.
+   * - ``tb/keelson_xmem.sv``
+     - PROM (``mem_cs_n[0]``) and SRAM (``mem_cs_n[1]``), 22 bits a halfword with the (22,16)
+       check bits, and the bus phase checker. Loads ``tests/cases/NAME.prom.hex`` into the
+       PROM when it exists. Stored bits can be flipped behind the bus.
+   * - ``tb/keelson_uart_partner.sv``
+     - One per UART. Receives every frame and checks that each edge falls on a bit boundary
+       (3 x DIVISOR cycles from the start edge). Sends bytes at a time of its own.
+   * - ``tb/keelson_gpio_stimulus.sv``
+     - Weak pull-downs on ``gpio[8:0]`` and a driver per pin.
+   * - ``tb/keelson_jtag_driver.sv``
+     - TAP master: IR and DR shifts from Run-Test/Idle, ``trst_n``, and a check that ``tdo``
+       is released outside the shift states (the board pull on ``tdo`` is swapped and must
+       show).
+   * - ``tb/keelson_ring_driver.sv``
+     - Ring master: capture, 384 shifts and update, or a frame left open.
+
+``mem_ad`` and ``mem_cb`` have weak pull-ups and ``tdo`` a weak pull whose level the JTAG
+model sets.
+
+Programs and results
+--------------------
+
+Programs are in ``tests/cases/NAME.S``. ``model/build_images.py`` assembles each into its
+flash image and runs the reference model for the expected signature,
+``tests/cases/NAME.expect.hex`` (``xxxxxxxx`` where the model cannot know the word, and
+comment lines with the bytes each UART must send and the number of watchdog resets).
+
+A program writes its results to the SRAM at 0x3000_0000 + 4i, word 0 being zero or a failure
+code, and ends by writing 0x600D_600D (pass) or 0xBAD0_BAD0 (fail) to 0x301F_FFFC. The bench
+then compares every known signature word and the UART output with the expected files.
+
+Programs talk to the bench through a command word at 0x301F_FFF8, acted on when its upper
+halfword is written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - 0x0100_000w
+     - Start of steady window w (0 workload, 1 idle, 2 partial); prints ``FIGURE NAME_start_ns``
+   * - 0x0200_000w
+     - End of window w; prints ``FIGURE NAME_end_ns``
+   * - 0x0300_00ww
+     - XBUS_WAIT is about to be written with ww; the phase checker expects it from then on
+   * - 0x0400_dddd, 0x0401_dddd
+     - UART0 or UART1 DIVISOR is dddd
+   * - 0x0500_0000
+     - A watchdog reset follows
+   * - 0x0600_00ss
+     - Step ss reached; the bench acts on it
+
+The bench answers through the SRAM word at 0x3000_2000. Where a run needs several boots or
+stimulus that the reference model does not have, the bench drives a board phase on
+``gpio[8:6]`` (zero, the model's value, takes the plain path). A line
+``# model: KEY VALUES`` in a program names what the board drives: UART bytes
+(``uart0_rx``, ``uart1_rx``, each sent after the chip has echoed the one before) and the
+levels of ``gpio[5:0]`` (``gpio_in``).
+
+Figures
+-------
+
+The workload program reads ``mcycle`` before and after each sequence and stores the
+differences. The overhead e is the difference of two back-to-back reads of ``mcycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sequence
+     - Value
+   * - ``alu_cpi``
+     - 64 ALU instructions, each using the result of the one before
+     - (t - e) / 64
+   * - ``load_use_cycles``
+     - 8 pairs of a DMEM load and an add that uses the loaded value
+     - (t - e) / 8 - 1, the cycles from the load in X to the add in X
+   * - ``mul_cycles``
+     - 8 independent MUL instructions
+     - (t - e) / 8, the cycles each MUL occupies X
+
+The workload, idle and partial runs print the steady window of their power measurement as
+``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns`` (and ``idle_``, ``partial_``).
+
+Checks in every run
+-------------------
+
+- The I/O strobe assertion. Every memory bus, SPI, UART and GPIO output changes only in
+  cycles of one phase modulo three, counted from the release of ``rst_n``. Pins that the
+  board drives are left out, and so is the bus while the memory model drives read data. A
+  program that announces a watchdog reset may see its outputs return to their reset values
+  once, out of phase, and the phase is taken again at the next boot.
+- Bus phases, as the interface note's table: one strobe period of address with ALE, 1 + W
+  periods of data, one period of recovery with the strobes high, exactly one chip select,
+  ``mem_ad`` and ``mem_cb`` released in a read, write data and check bits stable through the
+  data and recovery phases, check bits right on every write, no cycle cut short while
+  ``rst_n`` is high.
+- No port accepts a transfer in reset. From ``rst_n`` falling until the boot starts, every
+  bus strobe, the SPI and both UART outputs stay inactive. At power-on the bench asks for a
+  ring snapshot (it must read VALID = 0) and for a BIST run through the TAP (it must be
+  ignored, so the chip boots), both while ``rst_n`` is low.
+- ``ring_do`` changes only within 16 ns of a rising edge of ``rclk``. A valid snapshot
+  reads zero in bits 31:0, 39:37 and 383:377, RESET_CAUSE has exactly one bit set, and
+  XBUS_WAIT is what the program last wrote.
+- Each UART frame from the chip has its edges on bit boundaries and a high stop bit.
+- A watchdog in the bench ends the run with BENCH FAIL after a bound of 2.5 to 3.5 ms.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Rules and review findings
+   * - ``workload``
+     - Dependent ALU chain, load-use and MUL timing for the figures, then about 20,000
+       cycles of ALU, DMEM loads and stores, MUL, DIV, branches and an SRAM access every
+       32 iterations, inside the workload window
+     - Pipeline timing in the specification; figures ``alu_cpi``, ``load_use_cycles``,
+       ``mul_cycles``
+   * - ``idle``
+     - WFI with the timer, watchdog and scrubbers running, woken by the timer every 25,000
+       cycles (100-cycle prescaler tick), watchdog kicked on each wake, inside the idle window
+     - WFI, timer compare, watchdog reload and kick
+   * - ``partial``
+     - Woken every 16,000 cycles for about 4,000 cycles of the workload mix, two periods in
+       the partial window
+     - As idle
+   * - ``resets``
+     - ``rst_n`` falling inside a bus write while a ring frame shifts: strobes inactive at
+       once, ``mem_ad`` and ``mem_cb`` held three cycles, the halfword stored whole, the
+       frame's snapshot and counts shifted out intact, its injection request (arriving in
+       zero-fill) dropped, IDCODE readable in reset, a capture as zero-fill ends valid with
+       RESET_CAUSE pin and cleared counters. A 1 ns ``rst_n`` pulse resets nothing.
+       ``ring_rst_n`` in mid-frame: the frame is dropped and the clk domain runs on; the
+       first capture after it is valid. ``trst_n`` in mid-shift: ``tdo`` released; the first
+       DR shift after it reads IDCODE. A watchdog expiry in mid-traffic: RESET_CAUSE
+       watchdog, no half-written word, disagreement counters kept, DMEM zero-filled again
+     - Resets table and "No port accepts a transfer" in the interface note; review 11
+   * - ``inject``
+     - The ring freezes copy A, then B, then C (100, 170 and 240 cycles) in mid-workload. Each
+       round's result equals the first; the frozen copy's counters rise, and after the first
+       freeze only copy A's are non-zero; INJECT_BUSY clears; memory counts stay zero
+     - Ring fields and injection; review 1
+   * - ``ecc``
+     - ECC_INJECT into DMEM and IMEM: wrong check bit corrected and counted on every read,
+       check bits equal to a data column read as that bit corrected, double error and
+       address-column error giving a load access fault with mtval and ERROR_ADDR, a byte
+       store into an uncorrectable word faulting, a word store repairing one, a fetch of an
+       uncorrectable instruction faulting, a single error in an instruction corrected.
+       With the board phase set, the scrubbers at k = 4 find two single errors and a double
+       error, write the single errors back (later loads count nothing) and count the double.
+       Then 40 stores are swept in 2-cycle steps across the scrub reads of words holding a
+       single error, timed from the scrub of a marker word, and every word must keep the
+       stored value; the count shows that the sweep straddled the reads
+     - Memory words and check bits, SCRUB_CTRL, ECC_INJECT, ERROR_ADDR, a store against a
+       pending write-back; review 3
+   * - ``xbus``
+     - PROM and SRAM at 15, 2, 1, 5 and 0 wait states; word, halfword and byte loads and
+       stores, signed and unsigned; byte stores as read-modify-write (the model counts read
+       and write pairs of one halfword); PROM halfwords with a data-bit and a check-bit error
+       corrected and counted, a double error in a halfword and in the upper half of a word
+       trapping and counted; stores to the PROM; the memory map's access faults and
+       misaligned exceptions
+     - External bus cycle, (22,16) code, XBUS registers, memory map
+   * - ``periph``
+     - Both UARTs send text and echo three bytes each at DIVISOR 4; GPIO outputs on pins 4
+       and 5 seen by the board, inputs on pins 0 to 3; a rising edge of the chip's own pin
+       and a board edge on ``gpio[0]`` interrupt (mcause 0x8000_000B); the timer interrupt
+       wakes WFI (mcause 0x8000_0007); RX_FRAME on a low stop bit; RX_OVERRUN keeps the
+       first byte
+     - UART, GPIO, timer, interrupts
+   * - ``watchdog``
+     - Expiry while the program writes words {n, n} to the SRAM with 3 wait states: the
+       phase checker sees no cycle cut short, every stored halfword is whole, no word is
+       half written, RESET_CAUSE reads watchdog after the new boot, and the capture as
+       zero-fill ends is valid
+     - Watchdog, resets table; review 11
+   * - ``mbist``
+     - ``trst_n`` low with random ``tms`` and ``tdi`` through a pattern workload over all of
+       DMEM and half of IMEM (no corruption, ``tdo`` released); IDCODE in the first cycle
+       after ``trst_n``; a full BIST run (running, then done with no fail bit, about 2,600
+       cycles, bus quiet); a new boot after ``rst_n`` with zero-filled memories and the BIST
+       status kept; ``trst_n`` aborting a second run; start requests in reset and in
+       zero-fill ignored
+     - JTAG TAP, BIST against everything; review 10
+   * - ``review``
+     - Byte and halfword stores to words not written since zero-fill as the first
+       instructions, zero double-error counts after boot; 160 rounds of load-use stalls on
+       IMEM loads with the scrubbers at k = 4; UART traffic both ways while the board toggles
+       ``gpio[3:0]`` close to clk edges, after which every disagreement counter and memory
+       count read over the ring is zero
+     - Review 2, 3 and 5
+
+Not covered here
+----------------
+
+- "No macro is enabled in a cycle that doesn't access it" cannot be seen at the pads. The
+  memory unit test covers it.
+- Scan shift (``test_mode`` = 1) is tested on the netlist by its own script.
+- A second INJECT_ARM while INJECT_BUSY cannot be sent within the 255 cycles of a freeze,
+  since a frame takes about 2,100 clk cycles.
+- The store sweep in the ``ecc`` run is timed from the pads' view of the scrubber, so it
+  cannot show which store met a write-back still pending. The model of the masters covers
+  that order exactly.
+- A boot image with a wrong magic, length or checksum would cost a 65,536-cycle retry per
+  attempt, and is left out to keep the runs short.
