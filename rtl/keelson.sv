@@ -2,7 +2,7 @@
 module keelson
   import keelson_copy_pkg::*;
 #(
-  parameter int MUL_BITS = 4
+  parameter int MUL_BITS = 2
 ) (
   input  wire       clk,
   input  wire       rst_n,
@@ -305,6 +305,7 @@ module keelson
     .rst_req_ni      (rst_req_a_n),
     .pin_rst_req_ni  (pin_rst_req_a_n),
     .bus_rst_req_ni  (bus_rst_req_a_n),
+    .test_mode_i     (test_mode_core),
     .scan_en_i       (scan_en),
     .state_o         (state_a),
     .peer0_i         (state_b),
@@ -353,6 +354,7 @@ module keelson
     .rst_req_ni      (rst_req_b_n),
     .pin_rst_req_ni  (pin_rst_req_b_n),
     .bus_rst_req_ni  (bus_rst_req_b_n),
+    .test_mode_i     (test_mode_core),
     .scan_en_i       (scan_en),
     .state_o         (state_b),
     .peer0_i         (state_a),
@@ -401,6 +403,7 @@ module keelson
     .rst_req_ni      (rst_req_c_n),
     .pin_rst_req_ni  (pin_rst_req_c_n),
     .bus_rst_req_ni  (bus_rst_req_c_n),
+    .test_mode_i     (test_mode_core),
     .scan_en_i       (scan_en),
     .state_o         (state_c),
     .peer0_i         (state_a),
