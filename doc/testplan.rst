@@ -116,11 +116,12 @@ Checks in every run
   periods of data, one period of recovery with the strobes high, exactly one chip select,
   ``mem_ad`` and ``mem_cb`` released in a read, write data and check bits stable through the
   data and recovery phases, check bits right on every write, no cycle cut short while
-  ``rst_n`` is high.
+  ``rst_n`` is high, ``mem_a`` held through the whole cycle.
 - No port accepts a transfer in reset. From ``rst_n`` falling until the boot starts, every
-  bus strobe, the SPI and both UART outputs stay inactive. At power-on the bench asks for a
-  ring snapshot (it must read VALID = 0) and for a BIST run through the TAP (it must be
-  ignored, so the chip boots), both while ``rst_n`` is low.
+  bus strobe, the SPI and both UART outputs stay inactive, and the boot starts no sooner
+  than 256 cycles (zero-fill) after ``rst_n`` rises. At power-on the bench asks for a ring
+  snapshot (it must read VALID = 0 and zero in every field) and for a BIST run through the
+  TAP (it must be ignored, so the chip boots), both while ``rst_n`` is low.
 - ``ring_do`` changes only within 16 ns of a rising edge of ``rclk``. A valid snapshot
   reads zero in bits 31:0, 39:37 and 383:377, RESET_CAUSE has exactly one bit set, and
   XBUS_WAIT is what the program last wrote.
@@ -155,7 +156,8 @@ Runs
        once, ``mem_ad`` and ``mem_cb`` held three cycles, the halfword stored whole, the
        frame's snapshot and counts shifted out intact, its injection request (arriving in
        zero-fill) dropped, IDCODE readable in reset, a capture as zero-fill ends valid with
-       RESET_CAUSE pin and cleared counters. A 1 ns ``rst_n`` pulse resets nothing.
+       RESET_CAUSE pin and cleared counters. A 0.6 ns ``rst_n`` pulse resets nothing (the
+       filter ignores pulses under 1 ns at every corner).
        ``ring_rst_n`` in mid-frame: the frame is dropped and the clk domain runs on; the
        first capture after it is valid. ``trst_n`` in mid-shift: ``tdo`` released; the first
        DR shift after it reads IDCODE. A watchdog expiry in mid-traffic: RESET_CAUSE
@@ -185,7 +187,9 @@ Runs
        and write pairs of one halfword); PROM halfwords with a data-bit and a check-bit error
        corrected and counted, a double error in a halfword and in the upper half of a word
        trapping and counted; stores to the PROM; the memory map's access faults and
-       misaligned exceptions
+       misaligned exceptions. With the board phase set, the SRAM model flips a data bit and
+       a check bit in the two halfwords of a stored word (corrected, counted twice) and two
+       data bits of another (load access fault, counted)
      - External bus cycle, (22,16) code, XBUS registers, memory map
    * - ``periph``
      - Both UARTs send text and echo three bytes each at DIVISOR 4; GPIO outputs on pins 4
@@ -205,8 +209,10 @@ Runs
        DMEM and half of IMEM (no corruption, ``tdo`` released); IDCODE in the first cycle
        after ``trst_n``; a full BIST run (running, then done with no fail bit, about 2,600
        cycles, bus quiet); a new boot after ``rst_n`` with zero-filled memories and the BIST
-       status kept; ``trst_n`` aborting a second run; start requests in reset and in
-       zero-fill ignored
+       status kept; ``trst_n`` aborting a second run and clearing the status, the copies
+       then zero-filling and booting again; start requests in reset and in zero-fill
+       (each after another instruction, since a run starts on a new selection of
+       MBIST_RUN) ignored, so the fourth boot completes
      - JTAG TAP, BIST against everything; review 10
    * - ``review``
      - Byte and halfword stores to words not written since zero-fill as the first

@@ -1,0 +1,42 @@
+include = "signoff/keelson.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/keelson/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/keelson/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/keelson/base/6_final.gds"
+
+# CORNERS
+# The pad cells' own Liberty goes with each corner of the kit.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/keelson_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/keelson_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/keelson_mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
