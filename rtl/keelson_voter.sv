@@ -1,4 +1,4 @@
-// Bitwise majority of three copies.
+// Bitwise majority of three copies, built from kit cells.
 module keelson_voter #(
   parameter int WIDTH = 1
 ) (
@@ -8,6 +8,24 @@ module keelson_voter #(
   output logic [WIDTH-1:0] y_o
 );
 
-  assign y_o = (a_i & b_i) | (b_i & c_i) | (a_i & c_i);
+  // BIT VOTERS
+  // Each bit is an XOR and a multiplexer: where A and B agree they are the majority,
+  // otherwise C decides. Left to synthesis a majority took four cells a bit.
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    logic differ;
+
+    sg13g2_xor2_1 u_differ (
+      .A (a_i[bit_index]),
+      .B (b_i[bit_index]),
+      .X (differ)
+    );
+
+    sg13g2_mux2_1 u_select (
+      .A0 (a_i[bit_index]),
+      .A1 (c_i[bit_index]),
+      .S  (differ),
+      .X  (y_o[bit_index])
+    );
+  end
 
 endmodule

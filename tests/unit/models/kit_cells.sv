@@ -17,3 +17,11 @@ module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output w
   always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
   assign GCLK = CLK & enable_latch;
 endmodule
+
+module sg13g2_xor2_1 (input wire A, input wire B, output wire X);
+  assign X = A ^ B;
+endmodule
+
+module sg13g2_mux2_1 (input wire A0, input wire A1, input wire S, output wire X);
+  assign X = S ? A1 : A0;
+endmodule
