@@ -558,7 +558,7 @@ class Machine:
         inject = 0
         if self.ecc_inject >> 31:
             inject = self.ecc_inject & 0x7F
-            self.ecc_inject = 0
+            self.ecc_inject = inject
         if size == 4:
             memory.write(index, value, byte_unknown, inject)
         else:

@@ -467,7 +467,7 @@ def ecc_single_error_dmem():
     sw      a5, 12(gp)
     """)
     # A mask equal to the column of data bit 0 reads back as a corrected bit 0.
-    expect(machine.signature(), [0x10, 0x11, 2, 0], "loads and DMEM_CORRECTED")
+    expect(machine.signature(), [0x10, 0x11, 2, 7], "loads, DMEM_CORRECTED and the mask kept")
 
 
 @test
@@ -766,8 +766,8 @@ def ecc_inject_register_and_scrubber():
     lw      t2, 0x1C(s0)
     sw      t2, 20(gp)
     """)
-    expect(machine.signature(), [0x10C, 0x8000_0040, 0, 0, None, 0],
-           "SCRUB_CTRL, armed, cleared, load, count under the scrubber, PIN_FAULTS")
+    expect(machine.signature(), [0x10C, 0x8000_0040, 0x40, 0, None, 0],
+           "SCRUB_CTRL, armed, mask kept, load, count under the scrubber, PIN_FAULTS")
 
 
 @test

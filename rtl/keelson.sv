@@ -226,6 +226,7 @@ module keelson
   logic rst_req_a_n;
   logic rst_req_b_n;
   logic rst_req_c_n;
+  logic pin_rst_req_s_n;
   logic pin_rst_req_a_n;
   logic pin_rst_req_b_n;
   logic pin_rst_req_c_n;
@@ -260,7 +261,7 @@ module keelson
     .rst_req_a_no     (rst_req_a_n),
     .rst_req_b_no     (rst_req_b_n),
     .rst_req_c_no     (rst_req_c_n),
-    .pin_rst_req_s_no (),
+    .pin_rst_req_s_no (pin_rst_req_s_n),
     .pin_rst_req_a_no (pin_rst_req_a_n),
     .pin_rst_req_b_no (pin_rst_req_b_n),
     .pin_rst_req_c_no (pin_rst_req_c_n),
@@ -461,6 +462,7 @@ module keelson
   keelson_shared u_shared (
     .clk_i             (clk_s),
     .rst_req_ni        (rst_req_s_n),
+    .pin_rst_req_ni    (pin_rst_req_s_n),
     .scan_en_i         (scan_en),
     .test_mode_i       (test_mode_core),
     .bank_men_a_i      (bank_men_a),

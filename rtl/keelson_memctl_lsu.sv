@@ -96,6 +96,7 @@ module keelson_memctl_lsu (
   logic        rmw_read;
   logic        rmw_commit;
   logic        xbus_access;
+  logic        own_wait;
   logic        grant;
   logic        load_m2;
 
@@ -144,8 +145,12 @@ module keelson_memctl_lsu (
   assign rmw_commit    = lsu_req_i & voted_i.rmw_write;
   assign xbus_access   = lsu_req_i & in_xmem;
 
+  // A register access waits while a bank read is in M2 or M3, so that it sees the counts
+  // and ERROR_ADDR of every older load.
+  assign own_wait = in_own & (voted_i.m2.read | voted_i.m3.read);
+
   assign grant = rmw_commit
-               | (lsu_req_i & idle & (fault | in_periph))
+               | (lsu_req_i & idle & (fault | in_periph) & ~own_wait)
                | (xbus_access & xbus_done_i)
                | (bank_access & idle & ~partial_store);
 
@@ -213,7 +218,7 @@ module keelson_memctl_lsu (
   assign xbus_addr_o  = lsu_addr_i;
   assign xbus_wdata_o = placed;
 
-  assign own_write_o       = lsu_req_i & idle & in_own & lsu_we_i & word_size;
+  assign own_write_o       = lsu_req_i & idle & in_own & lsu_we_i & word_size & ~own_wait;
   assign own_offset_o      = lsu_addr_i[7:2];
   assign own_wdata_o       = lsu_wdata_i;
   assign own_read_offset_o = voted_i.m2.word[5:0];

@@ -4,6 +4,7 @@ module keelson_shared
 (
   input  logic         clk_i,
   input  logic         rst_req_ni,
+  input  logic         pin_rst_req_ni,
   input  logic         scan_en_i,
   input  logic         test_mode_i,
 
@@ -61,9 +62,12 @@ module keelson_shared
 );
 
   // RESET RELEASE
-  // Bypassed in test mode, as in the copies.
+  // Bypassed in test mode, as in the copies. The detectors see only the board reset,
+  // since their counts must outlive a watchdog reset.
   logic rst_sync_n;
+  logic pin_rst_sync_n;
   logic rst_n;
+  logic pin_rst_n;
 
   keelson_reset_sync u_reset_sync (
     .clk_i  (clk_i),
@@ -71,7 +75,14 @@ module keelson_shared
     .rst_no (rst_sync_n)
   );
 
-  assign rst_n = test_mode_i ? rst_req_ni : rst_sync_n;
+  keelson_reset_sync u_pin_reset_sync (
+    .clk_i  (clk_i),
+    .rst_ni (pin_rst_req_ni),
+    .rst_no (pin_rst_sync_n)
+  );
+
+  assign rst_n     = test_mode_i ? rst_req_ni : rst_sync_n;
+  assign pin_rst_n = test_mode_i ? pin_rst_req_ni : pin_rst_sync_n;
 
   // BIST PORTS
   logic [11:0]  bist_en;
@@ -472,7 +483,7 @@ module keelson_shared
     .PERIPH_W  (PERIPH_W)
   ) u_detect (
     .clk_i       (clk_i),
-    .rst_ni      (rst_n),
+    .rst_ni      (pin_rst_n),
     .scan_en_i   (scan_en_i),
     .clear_i     (ring_clear_o),
     .core_a_i    (state_a_i[CORE_LO+CORE_SAMPLE+:CORE_W]),

@@ -40,3 +40,8 @@ sdc = ["constraints/keelson_mbist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# SIMULATION
+# The kit's cell models carry no delay, so the reset glitch filters would pass every pulse.
+[sim]
+models = ["tb/keelson_delay_cells.v"]

@@ -287,7 +287,7 @@ module keelson_tb;
 
   logic strobe_locked = 1'b0;
   int   boots = 0;
-  logic boot_armed = 1'b1;
+  logic boot_armed = 1'b0;  // armed by the first rst_n, not by the power-up state
   logic quiet_window = 1'b0;
 
   // BENCH MAILBOX
@@ -571,7 +571,8 @@ module keelson_tb;
   endtask
 
   // POWER-ON
-  // Ring and TAP come out of reset first. While the clk domain is still in reset the bench
+  // Ring and TAP come out of reset first (the ring two rclk edges after ring_rst_n rises,
+  // through its release synchronizer). While the clk domain is still in reset the bench
   // asks for a ring snapshot (it must come back with VALID = 0) and for a BIST run (it must
   // be ignored, so the chip still boots).
   frame_t reset_frame;
@@ -596,6 +597,7 @@ module keelson_tb;
     quiet_window = 1'b1;
     fork
       begin
+        repeat (2) @(posedge rclk);
         ring_frame("in reset", '0, reset_frame);
         if (reset_frame[32]) fail("ring snapshot taken in reset reads VALID = 1");
         reset_frame_done = 1'b1;
@@ -614,7 +616,7 @@ module keelson_tb;
 
   task automatic wait_boot(input int count);
     waiting_for = $sformatf("boot %0d", count);
-    while (boots < count) @(negedge spi_cs_n);
+    wait (boots >= count);
     waiting_for = "";
   endtask
 
@@ -805,6 +807,7 @@ module keelson_tb;
     repeat (2) @(posedge rclk);
     #5.0;
     ring_rst_n = 1'b1;
+    repeat (2) @(posedge rclk);
     ring_read("after ring_rst_n", bits);
     if (!bits[32] || !bits[36]) fail("first capture after ring_rst_n not valid");
     if (copy_disagreements(bits, 0) != 0) fail("update of a frame cut by ring_rst_n was applied");

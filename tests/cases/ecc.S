@@ -68,7 +68,7 @@ _start:
     INJECT 0x01
     sw a1, 0(a2)
     lw a0, 0x614(gp)
-    EXPECT a0, 0, 0x10
+    EXPECT a0, 0x01, 0x10
     lw a3, 0(a2)
     EXPECT a3, 0x13579BDF, 0x11
     lw a0, 0x60C(gp)
