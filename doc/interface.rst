@@ -432,7 +432,8 @@ Memory control, base 0x4000_0600
      - 6:0 RW mask, 31 RW armed
      - 0
      - While armed, the next word or partial store that writes IMEM or DMEM has its check
-       bits XORed with the mask, and armed clears (boot and scrub writes are not touched)
+       bits XORed with the mask, and armed clears; the mask keeps its value (boot and
+       scrub writes are not touched)
    * - 0x18
      - ERROR_ADDR
      - 31:0 RO
@@ -446,7 +447,9 @@ Memory control, base 0x4000_0600
      - Macro accesses whose registered enable differed from a copy's request, or whose
        registered WEN and address differed in parity, one count for each bank, saturating
 
-A counter write in the same cycle as an event clears the counter and loses the event. A
+An access to these registers waits in M1 while a memory read is in M2 or M3, so it sees
+the counts and ERROR_ADDR of every older load. A counter write in the same cycle as an
+event clears the counter and loses the event. A
 ring update that clears the counts wins over a software write in the same cycle.
 
 External bus, base 0x4000_0700
@@ -586,7 +589,8 @@ Ring
 
 The ring reads the disagreement counters, memory counts, reset cause and configuration,
 and writes the copy-gate injection and counter clear. A transfer is framed by
-``ring_sel`` high. All its flops run on ``rclk``.
+``ring_sel`` high. All its flops run on ``rclk``. After ``ring_rst_n`` rises, the ring
+leaves reset at the second rising edge of ``rclk``; a frame must start after that.
 
 1. Capture. On the first ``rclk`` rising edge that sees ``ring_sel`` high, the ring asks
    the clk domain for a snapshot through a request and acknowledge handshake. The shift
