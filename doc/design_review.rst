@@ -118,26 +118,30 @@ Second review
        macro's pins are registered at the access edge and compared with every copy's
        own request in the next cycle; a mismatch raises the memory pin fault interrupt
        and is counted.
-     - Memory unit test (forced pin); bench run ``ecc``
+     - Memory unit test (a wrong-row word reported as uncorrectable; a forced enable and
+       a forced address pin each raise the interrupt and count)
    * - 13
      - One transient low pulse on the shared ``rst_n`` net resets all three copies at
        once, since the assertion is asynchronous.
      - high
      - A glitch filter in front of each tree's synchronizer: the input and a 2 ns
        delayed copy of it must both be low.
-     - Clock and reset unit test
+     - Clock and reset unit test (a 1 ns pulse filtered, a 4 ns pulse resets every tree);
+       bench run ``resets`` (a 0.6 ns pulse in mid-traffic resets nothing)
    * - 14
      - A transient in a single clock root buffer clocks all three copies early.
      - high
      - Separate root buffers for trees S, A, B and C, each fed from the clk pad.
-     - Netlist structure (four roots on the pad's net), clock offset script
+     - The four root cells in ``keelson_clocks``, each on the pad's core-side net; a
+       netlist check and the clock offset script are not built yet
    * - 15
      - State that is rarely written, such as configuration or ``gp``, never heals after
        an upset, so a copy can stay wrong for months and a second upset wins the vote.
      - medium
      - A refresh tick every 65,536 cycles opens every unit gate for one cycle, and the
        core rewrites one register-bank entry with its voted value on each tick.
-     - Bench run ``inject`` (state frozen during a configuration write heals)
+     - Periphery and memory unit tests (a forced upset in a held flop healed by the refresh
+       tick); core unit test (all three copies' state and banks equal after 16 ticks)
    * - 16
      - With the unit gates' test enable on ``test_mode``, scan captures through a gate
        whose functional enable is stuck at 0, so the fault is never observed and the
@@ -145,4 +149,5 @@ Second review
      - medium
      - The gates' test enable is scan enable (``test_mode`` and ``gpio[8]``), so in
        capture they follow their functional enables.
-     - Scan shift simulation on the netlist
+     - A scan capture through a gate with its enable stuck at 0 on the netlist; not built
+       yet, since scan chains are stitched after placement
