@@ -669,7 +669,9 @@ the previous handshake still open. A frame with VALID = 0 reads zero in every fi
 saturates at 0xFFFF. CLEAR in the same cycle as a counted event clears the counter.
 
 While a copy gate is closed by injection that copy stops and the other two outvote it;
-its disagreement counters count every cycle of the freeze in which its flops differ.
+its disagreement counters count every cycle in which its flops differ. After the freeze a
+flop that the other copies changed meanwhile heals when its unit's gate next opens, at
+the latest on the refresh tick, so the count can go on rising for up to 65,536 cycles.
 
 JTAG TAP
 --------

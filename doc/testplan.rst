@@ -126,6 +126,11 @@ Checks in every run
   reads zero in bits 31:0, 39:37 and 383:377, RESET_CAUSE has exactly one bit set, and
   XBUS_WAIT is what the program last wrote.
 - Each UART frame from the chip has its edges on bit boundaries and a high stop bit.
+- Every run ends with a ring read before it passes. A copy that the run never froze must
+  read zero in all four disagreement counters, since a fault held in one copy is masked at
+  the pads and shows only there. A frozen copy must read at least what was read after its
+  freeze. The seven memory and bus counts must be what the program left: all zero, except
+  in ``ecc`` and ``xbus``.
 - A watchdog in the bench ends the run with BENCH FAIL after a bound of 2.5 to 3.5 ms.
 
 Runs
@@ -140,7 +145,8 @@ Runs
    * - ``workload``
      - Dependent ALU chain, load-use and MUL timing for the figures, then about 20,000
        cycles of ALU, DMEM loads and stores, MUL, DIV, branches and an SRAM access every
-       32 iterations, inside the workload window
+       32 iterations, inside the workload window. After the window, DIVU and REMU by
+       0x4000_0000 and a write of ``mcycleh`` read back
      - Pipeline timing in the specification; figures ``alu_cpi``, ``load_use_cycles``,
        ``mul_cycles``
    * - ``idle``
@@ -157,25 +163,33 @@ Runs
        frame's snapshot and counts shifted out intact, its injection request (arriving in
        zero-fill) dropped, IDCODE readable in reset, a capture as zero-fill ends valid with
        RESET_CAUSE pin and cleared counters. A 0.6 ns ``rst_n`` pulse resets nothing (the
-       filter ignores pulses under 1 ns at every corner).
+       filter ignores pulses under 1 ns at every corner). Each of the two 40-cycle freezes
+       (C, then B) counts nothing for the other copies.
        ``ring_rst_n`` in mid-frame: the frame is dropped and the clk domain runs on; the
        first capture after it is valid. ``trst_n`` in mid-shift: ``tdo`` released; the first
        DR shift after it reads IDCODE. A watchdog expiry in mid-traffic: RESET_CAUSE
        watchdog, no half-written word, disagreement counters kept, DMEM zero-filled again
      - Resets table and "No port accepts a transfer" in the interface note; review 11
    * - ``inject``
-     - The ring freezes copy A, then B, then C (100, 170 and 240 cycles) in mid-workload. Each
-       round's result equals the first; the frozen copy's counters rise, and after the first
-       freeze only copy A's are non-zero; INJECT_BUSY clears; memory counts stay zero
+     - An arm with INJECT_COPY 3 and one with INJECT_CYCLES 0 freeze nothing. The ring then
+       freezes copy A, then B, then C (100, 170 and 240 cycles) in mid-workload. Each
+       round's result equals the first; the frozen copy's core counter rises by at least the
+       freeze length (``mcycle`` differs in every frozen cycle), and a copy not yet frozen
+       counts nothing; INJECT_BUSY clears; memory counts stay zero. A frozen copy may go on
+       counting after its freeze, until every flop that the others changed is rewritten
      - Ring fields and injection; review 1
    * - ``ecc``
      - ECC_INJECT into DMEM and IMEM: wrong check bit corrected and counted on every read,
        check bits equal to a data column read as that bit corrected, double error and
        address-column error giving a load access fault with mtval and ERROR_ADDR, a byte
        store into an uncorrectable word faulting, a word store repairing one, a fetch of an
-       uncorrectable instruction faulting, a single error in an instruction corrected.
+       uncorrectable instruction faulting (check bits 0 and 1 wrong, then 1 and 4, whose
+       syndrome is one bit from data bit 8's column), a single error in an instruction
+       corrected.
        With the board phase set, the scrubbers at k = 4 find two single errors and a double
        error, write the single errors back (later loads count nothing) and count the double.
+       The program stores the DMEM counts it read last, with the scrubbers off, and the
+       final ring read must show them.
        Then 40 stores are swept in 2-cycle steps across the scrub reads of words holding a
        single error, timed from the scrub of a marker word, and every word must keep the
        stored value; the count shows that the sweep straddled the reads
@@ -196,30 +210,31 @@ Runs
        and 5 seen by the board, inputs on pins 0 to 3; a rising edge of the chip's own pin
        and a board edge on ``gpio[0]`` interrupt (mcause 0x8000_000B); the timer interrupt
        wakes WFI (mcause 0x8000_0007); RX_FRAME on a low stop bit; RX_OVERRUN keeps the
-       first byte
+       first byte, on both UARTs
      - UART, GPIO, timer, interrupts
    * - ``watchdog``
      - Expiry while the program writes words {n, n} to the SRAM with 3 wait states: the
        phase checker sees no cycle cut short, every stored halfword is whole, no word is
        half written, RESET_CAUSE reads watchdog after the new boot, and the capture as
-       zero-fill ends is valid
+       zero-fill ends is valid. WDOG_COUNT reads its reset value 0xFF_FFFF after the new
+       boot
      - Watchdog, resets table; review 11
    * - ``mbist``
      - ``trst_n`` low with random ``tms`` and ``tdi`` through a pattern workload over all of
        DMEM and half of IMEM (no corruption, ``tdo`` released); IDCODE in the first cycle
        after ``trst_n``; a full BIST run (running, then done with no fail bit, about 2,600
        cycles, bus quiet); a new boot after ``rst_n`` with zero-filled memories and the BIST
-       status kept; ``trst_n`` aborting a second run and clearing the status, the copies
-       then zero-filling and booting again; start requests in reset and in zero-fill
-       (each after another instruction, since a run starts on a new selection of
-       MBIST_RUN) ignored, so the fourth boot completes
+       status kept, and a ring frame started 100 cycles after ``rst_n`` rises, whose capture
+       falls in zero-fill, reading VALID = 0; ``trst_n`` aborting a second run and clearing
+       the status, the copies then zero-filling and booting again; start requests in reset
+       and in zero-fill (each after another instruction, since a run starts on a new
+       selection of MBIST_RUN) ignored, so the fourth boot completes
      - JTAG TAP, BIST against everything; review 10
    * - ``review``
      - Byte and halfword stores to words not written since zero-fill as the first
        instructions, zero double-error counts after boot; 160 rounds of load-use stalls on
        IMEM loads with the scrubbers at k = 4; UART traffic both ways while the board toggles
-       ``gpio[3:0]`` close to clk edges, after which every disagreement counter and memory
-       count read over the ring is zero
+       ``gpio[3:0]`` close to clk edges, where the copies may sample apart
      - Review 2, 3 and 5
 
 Not covered here
@@ -235,3 +250,23 @@ Not covered here
   that order exactly.
 - A boot image with a wrong magic, length or checksum would cost a 65,536-cycle retry per
   attempt, and is left out to keep the runs short.
+
+Mutants that no run catches
+---------------------------
+
+The mutation check leaves these survivors, since no short run can tell them apart from the
+design:
+
+- A clock gate enable stuck at 1 in one copy (the timer gate in copy A, UART1's ``busy``
+  in copy C). The unit then reloads its voted value in every cycle, which is what it holds
+  anyway while its functional enable is low, so only the time an upset takes to heal
+  changes.
+- ``start_prev_q`` of the BIST start edge without its reset. Both resets of the BIST
+  control are released through two-flop synchronizers on tree S, and on those edges the
+  flop loads the synchronizer's reset value of 1, the value its reset would give.
+- The ``spi_miso`` first sampling stage of copy C forced low in the boot command phase.
+  The detectors leave sampling stages out by design, and the majority masks the copy.
+- Input A of copy C's difference gate for ``x_a`` bit 5 in the pipeline voter stuck at 1.
+  It matters only while copy B holds a stale 1 there and copies A and C hold 0, that is,
+  in a freeze of B that starts with the bit set, which neither freeze of B in the bench
+  does.

@@ -550,6 +550,58 @@ module keelson_tb;
     ring_frame(label, '0, read_bits);
   endtask
 
+  // A freeze counts nothing for a copy that was never frozen. The frozen copy's core group,
+  // which holds mcycle, differs in every frozen cycle, so that counter rises by at least the
+  // freeze length. It may rise further afterwards, because a flop that the others changed
+  // during the freeze heals only when its unit's gate next opens (at the latest on the
+  // refresh tick).
+  logic [2:0]   frozen_copies = 3'b000;
+  logic [191:0] counters_floor = '0;
+
+  task automatic check_freeze(input string label, input frame_t earlier, input frame_t later, input int frozen,
+                              input int cycles);
+    int rise;
+    for (int copy = 0; copy < 3; copy++)
+      if (copy != frozen && copy_disagreements(earlier, copy) == 0 && copy_disagreements(later, copy) != 0)
+        fail($sformatf("%s: copy %0d, never frozen, counted %0d disagreements", label, copy,
+                       copy_disagreements(later, copy)));
+    rise = disagreements(later, 0, frozen) - disagreements(earlier, 0, frozen);
+    $display("%s: core counter of the frozen copy rose by %0d for a freeze of %0d cycles", label, rise, cycles);
+    if (rise < cycles)
+      fail($sformatf("%s: core counter of the frozen copy rose by %0d for a freeze of %0d cycles", label, rise,
+                     cycles));
+    frozen_copies[frozen] = 1'b1;
+    counters_floor = later[231:40];
+  endtask
+
+  // END OF RUN FRAME
+  // Every run ends with a ring read. A copy never frozen must read zero in every
+  // disagreement counter, and a frozen one at least what was read after its freeze. The
+  // seven memory and bus counts must be what the program left.
+  int counts_expected [7] = '{0, 0, 0, 0, 0, 0, 0};
+
+  task automatic check_end_frame();
+    frame_t bits;
+    wait_ring();
+    ring_read("at the end", bits);
+    if (!bits[32]) fail("snapshot at the end of the run not valid");
+    for (int group = 0; group < 4; group++)
+      for (int copy = 0; copy < 3; copy++) begin
+        int least;
+        least = int'(counters_floor[16 * (3 * group + copy) +: 16]);
+        if (!frozen_copies[copy] && disagreements(bits, group, copy) != 0)
+          fail($sformatf("disagreement counter group %0d copy %0d is %0d at the end, with no freeze of that copy",
+                         group, copy, disagreements(bits, group, copy)));
+        if (frozen_copies[copy] && disagreements(bits, group, copy) < least)
+          fail($sformatf("disagreement counter group %0d copy %0d fell from %0d to %0d", group, copy, least,
+                         disagreements(bits, group, copy)));
+      end
+    for (int index = 0; index < 7; index++)
+      if (memory_count(bits, index) != counts_expected[index])
+        fail($sformatf("memory count %0d is %0d at the end, expected %0d", index, memory_count(bits, index),
+                       counts_expected[index]));
+  endtask
+
   // JTAG
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_RUN = 4'h8;
@@ -700,9 +752,9 @@ module keelson_tb;
     bound_us = 2500;
     power_on();
     wait_end();
-    wait_ring();
     check_signature();
     check_uart_output();
+    check_end_frame();
     if (window_end_ns[0] <= window_start_ns[0]) fail("workload window not marked");
     if (u_xmem.end_word == 32'h600D_600D) begin
       $display("FIGURE alu_cpi %0.3f", figure(2, 64, 0));
@@ -716,9 +768,9 @@ module keelson_tb;
     bound_us = 2500;
     power_on();
     wait_end();
-    wait_ring();
     check_signature();
     check_uart_output();
+    check_end_frame();
     if (window_end_ns[window] <= window_start_ns[window])
       fail($sformatf("%s window not marked", window_names[window]));
   endtask
@@ -748,6 +800,7 @@ module keelson_tb;
     ring_read("after C", bits);
     copy_c = copy_disagreements(bits, 2);
     if (copy_c == 0) fail("freezing copy C counted nothing");
+    check_freeze("freeze of C", '0, bits, 2, 40);
 
     // rst_n in mid-write, while a ring frame is shifting. The frame's write fields (arm an
     // injection of copy A) arrive during zero-fill and must be dropped; the bits shifted out
@@ -780,6 +833,7 @@ module keelson_tb;
     if (first[36]) fail("BOOT_DONE set while booting");
     for (int copy = 0; copy < 3; copy++)
       if (copy_disagreements(first, copy) != 0) fail("disagreement counters not cleared by rst_n");
+    frozen_copies = 3'b000;
     if (first[33]) fail("injection armed in zero-fill was not dropped");
 
     wait_step(2);
@@ -838,6 +892,7 @@ module keelson_tb;
     ring_read("after B", bits);
     copy_b = copy_disagreements(bits, 1);
     if (copy_b == 0) fail("freezing copy B counted nothing");
+    check_freeze("freeze of B", '0, bits, 1, 40);
 
     // Watchdog expiry in mid-traffic.
     acknowledge(2);
@@ -850,6 +905,7 @@ module keelson_tb;
     wait_end();
     check_signature();
     check_uart_output();
+    check_end_frame();
   endtask
 
   // RUN: UPSET INJECTION
@@ -870,8 +926,17 @@ module keelson_tb;
     if (!previous[32] || !previous[36]) fail("snapshot in mid-workload not valid");
     for (int copy = 0; copy < 3; copy++)
       if (copy_disagreements(previous, copy) != 0) fail("disagreements counted with no injection");
+
+    // Arms that freeze nothing: INJECT_COPY 3, then INJECT_CYCLES 0. Each is seen in the
+    // snapshot of the frame after it.
+    ring_frame("arm copy 3", ring_write(1'b1, 3, 100, 1'b0), bits);
+    ring_frame("arm 0 cycles", ring_write(1'b1, 0, 0, 1'b0), bits);
+    for (int copy = 0; copy < 3; copy++)
+      if (copy_disagreements(bits, copy) != 0) fail("an arm with INJECT_COPY 3 froze a copy");
+
     for (int copy = 0; copy < 3; copy++) begin
       ring_frame({"inject ", names[copy]}, ring_write(1'b1, copy, 100 + 70 * copy, 1'b0), bits);
+      if (copy == 0 && bits[231:40] != '0) fail("an arm with INJECT_CYCLES 0 froze a copy");
       wait_cycles(400);
       ring_read({"after ", names[copy]}, after);
       if (after[33]) fail("INJECT_BUSY still set 400 cycles after the freeze");
@@ -879,6 +944,7 @@ module keelson_tb;
         fail($sformatf("freezing copy %s counted nothing for it", names[copy]));
       if (copy == 0 && (copy_disagreements(after, 1) != 0 || copy_disagreements(after, 2) != 0))
         fail("freezing copy A counted disagreements for B or C");
+      check_freeze({"freeze of ", names[copy]}, previous, after, copy, 100 + 70 * copy);
       for (int index = 0; index < 7; index++)
         if (memory_count(after, index) != 0) fail($sformatf("memory count %0d moved under injection", index));
       previous = after;
@@ -887,6 +953,7 @@ module keelson_tb;
     wait_end();
     check_signature();
     check_uart_output();
+    check_end_frame();
   endtask
 
   // RUN: MEMORY ECC
@@ -896,9 +963,15 @@ module keelson_tb;
     set_phase(1);
     power_on();
     wait_end();
-    wait_ring();
     check_signature();
     check_uart_output();
+
+    // The scrubbers are off at the end. The scrub pass left one IMEM correction, and the
+    // program stores the last DMEM counts it read.
+    counts_expected[0] = 1;
+    counts_expected[2] = int'(u_xmem.read_word(32'h3000_0020));
+    counts_expected[3] = int'(u_xmem.read_word(32'h3000_0024));
+    check_end_frame();
 
     // Of the 40 stores swept across scrub reads, those that came after the read of a word
     // with an error leave a correction in the count (less the marker word's one).
@@ -922,9 +995,11 @@ module keelson_tb;
     u_xmem.corrupt(1, 20'h0280A, 16'h0880, 6'h00);
     acknowledge(1);
     wait_end();
-    wait_ring();
     check_signature();
     check_uart_output();
+    // bus counts from the flipped SRAM bits
+    counts_expected = '{0, 0, 0, 0, 2, 1, 0};
+    check_end_frame();
     // Seven byte stores, each a read and a write of one halfword with no cycle between.
     if (u_xmem.rmw_pairs < 7) fail($sformatf("%0d read-modify-write pairs on the bus, expected 7 or more", u_xmem.rmw_pairs));
   endtask
@@ -957,13 +1032,22 @@ module keelson_tb;
     u_uart0.send(8'h5A, 1'b1);
     wait_step(7);
     #(97.1);
-    u_uart1.send(8'h11);
-    u_uart1.send(8'h22);
+    fork
+      begin
+        u_uart1.send(8'h11);
+        u_uart1.send(8'h22);
+      end
+      begin
+        #(61.3);
+        u_uart0.send(8'h33);
+        u_uart0.send(8'h44);
+      end
+    join
 
     wait_end();
-    wait_ring();
     check_signature();
     check_uart_output();
+    check_end_frame();
   endtask
 
   // RUN: WATCHDOG
@@ -978,6 +1062,7 @@ module keelson_tb;
     wait_end();
     check_signature();
     check_uart_output();
+    check_end_frame();
     if (boots != 2) fail($sformatf("%0d boots, expected 2", boots));
     if (expect_watchdog_resets != 1) fail("the model does not expect exactly one watchdog reset");
   endtask
@@ -986,6 +1071,7 @@ module keelson_tb;
   task automatic run_mbist();
     logic [15:0] status;
     logic [63:0] data;
+    frame_t      bits;
     real         start_ns;
     real         first_done_ns;
     real         last_running_ns;
@@ -1032,6 +1118,9 @@ module keelson_tb;
     set_phase(2);
     #(clk_period_ns * 20.3);
     rst_n = 1'b1;
+    wait_cycles(100);
+    ring_read("in zero-fill", bits);
+    if (bits[32]) fail("snapshot taken in zero-fill reads VALID = 1");
     wait_step(2);
     mbist_status(status);
     if (!status[0] || status[13:2] != 12'h0) fail($sformatf("BIST status %h lost over rst_n", status));
@@ -1069,15 +1158,14 @@ module keelson_tb;
     mbist_status(status);
     if (status[1:0] != 2'b00) fail($sformatf("BIST started by a request in reset or zero-fill: status %h", status));
     if (boots != 4) fail($sformatf("%0d boots, expected 4", boots));
-    wait_ring();
     check_signature();
     check_uart_output();
+    check_end_frame();
   endtask
 
   // RUN: DESIGN REVIEW CASES
   task automatic run_review();
-    frame_t bits;
-    logic   toggling;
+    logic toggling;
     bound_us = 3000;
     power_on();
     wait_step(1);
@@ -1100,17 +1188,7 @@ module keelson_tb;
     join_none
     wait_end();
     toggling = 1'b0;
-    wait_ring();
-    ring_read("after traffic", bits);
-    if (!bits[32]) fail("snapshot at the end not valid");
-    for (int group = 0; group < 4; group++)
-      for (int copy = 0; copy < 3; copy++)
-        if (disagreements(bits, group, copy) != 0)
-          fail($sformatf("disagreement counter group %0d copy %0d is %0d with no injection", group, copy,
-                         disagreements(bits, group, copy)));
-    for (int index = 0; index < 7; index++)
-      if (memory_count(bits, index) != 0)
-        fail($sformatf("memory count %0d is %0d", index, memory_count(bits, index)));
+    check_end_frame();
     check_signature();
     check_uart_output();
   endtask

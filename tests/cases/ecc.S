@@ -178,6 +178,18 @@ _start:
     li t1, 2
     bltu a0, t1, count_low
 
+    # check bits 1 and 4 wrong, one bit short of data bit 8's column
+    INJECT 0x12
+    sw a1, 4(a2)
+    fence.i
+    li s0, 1
+    jalr ra, 4(a2)
+    EXPECT s0, 0, 0x44
+    EXPECT a4, 1, 0x45
+    EXPECT a5, FETCH0+4, 0x46
+    lw a0, 0x618(gp)
+    EXPECT a0, FETCH0+4, 0x47
+
     # an instruction with a wrong check bit runs
     li a2, FETCH1
     INJECT 0x01
@@ -215,6 +227,7 @@ _start:
     sw zero, 4(a2)
     li a2, FETCH0
     sw zero, 0(a2)
+    sw zero, 4(a2)
     li a2, FETCH1
     sw zero, 0(a2)
     sw zero, 0x604(gp)
@@ -326,6 +339,8 @@ sled_end:
     bne a5, t1, 5b
     lw a0, 0x60C(gp)
     sw a0, 32(s1)
+    lw a0, 0x610(gp)
+    sw a0, 36(s1)
 
 done:
     sw zero, 0(s1)

@@ -201,6 +201,22 @@ echo:
     andi a0, a0, 0x1C
     bnez a0, missed
 
+    # the same on UART0
+    li a1, 100000
+1:  addi a1, a1, -1
+    beqz a1, missed
+    lw a0, UART0+4(gp)
+    andi a0, a0, 8
+    beqz a0, 1b
+    lw a0, UART0(gp)
+    li t1, 0x33
+    bne a0, t1, missed
+    li a0, 8
+    sw a0, UART0+4(gp)
+    lw a0, UART0+4(gp)
+    andi a0, a0, 0x1C
+    bnez a0, missed
+
 done:
     sw zero, 0(s1)
     li t0, 0x600D600D

@@ -73,6 +73,8 @@ check:
     sw a0, 16(s1)
     lw a0, 0x204(gp)
     sw a0, 20(s1)
+    lw a0, 0x20C(gp)
+    sw a0, 24(s1)
     sw zero, 0(s1)
     li t0, 0x600D600D
     sw t0, -4(tp)

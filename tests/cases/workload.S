@@ -154,6 +154,21 @@ sum:
     xor a0, a0, a1
     sw a0, 44(s1)
 
+    # divisor with bit 30 alone set
+    li a1, 0x40000000
+    divu a0, a5, a1
+    sw a0, 48(s1)
+    remu a0, a5, a1
+    sw a0, 52(s1)
+
+    # mcycleh takes a write
+    li a1, 0x00C0FFEE
+    csrw mcycleh, a1
+    csrr a0, mcycleh
+    beq a0, a1, pass
+    li a0, 1
+    j fail
+
 pass:
     sw zero, 0(s1)
     li t0, 0x600D600D
