@@ -397,6 +397,85 @@ a BIST run holds the copies in reset until the next ``rst_n``. Each copy also ge
 bus-hold reset, which asserts three cycles after its reset, for the flops that drive
 ``mem_ad`` and ``mem_cb``.
 
+Floorplan
+---------
+
+The south edge carries 37 pads of 80 um between two 180 um corners, with a 2 um filler
+beside each of its supply pads (nine gaps), behind 70 um bond pads and the 70 um seal-ring
+offset, so the die is 2 x (140 + 180) + 37 x 80 + 9 x 2 = 3,618 um wide. The core is
+2,880 um wide, centred on the site grid, which leaves about 49 um on each side for the
+supply ring.
+
+The core height follows from 52% starting utilization, (standard cells after scan
+insertion + macros) / core area, rounded up to whole rows of 3.78 um. The synthesis of
+commit 57c3612 gives 1,448,905 um2 of cells after scan and 850,199 um2 of macros, so
+the core is 2,299,104 / 0.52 / 2,880 = 1,535 um high, 1,538.46 um in whole rows, and the
+die 3,618 x 2,279.34 um (8.25 mm2). The script that computes it runs again whenever the
+netlist changes.
+
+- The macros are not rotated. IMEM banks 0 to 3 form a row along the north edge with
+  their pins facing south, banks 4 to 7 a mirrored row facing north, with a 60 um channel
+  between the rows for the IMEM shared logic. DMEM banks 0 to 3 form a mirrored row along
+  the south edge, pins facing north, under a 40 um strip for the DMEM shared logic, the
+  BIST engine and the detector pipeline. Gaps between macros are at least 40 um and line
+  up in both rows.
+- Between the IMEM block and the DMEM strip the copies sit in fenced bands, two sets of B,
+  A, C from north to south: the north set holds ``u_core`` of each copy, the south set
+  ``u_memctl`` and ``u_periph``. Strips of 20 um that hold no copy cell separate the
+  bands, so the copies of a flop are at least 20 um apart.
+- The ring stands in the pocket east of the IMEM block, the TAP at the east edge, the
+  clock roots below the clk pad, each copy gate at the centre of its copy's bands.
+- Core supply comes from five VDD and five VSS pads into a TopMetal1 and TopMetal2 ring
+  and mesh, Metal5 straps that cross the macros' Metal4 supply pins, and Metal1 rails.
+  Signals route on Metal1 to Metal5.
+
+Budgets
+-------
+
+Timing at the slow corner, with 5% derates and 250 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch, capture
+     - Logic and wire
+   * - X/M1 result, voter, bypass, ALU, X/M1
+     - C, A
+     - about 5.3 ns (the 1.0 ns offset, skew and derate lost)
+   * - Macro clock to read register
+     - S, S
+     - 5.5 ns access leaves about 1.2 ns
+   * - Read register, bank multiplexer, SEC-DED, copy flop
+     - S, A/B/C
+     - about 6.4 ns into A
+   * - Voted address to macro pins
+     - C, S
+     - about 5.5 ns
+   * - Unit gate enables
+     - C, gate in A
+     - about 5 ns
+   * - Pad outputs and inputs
+     - three cycles, at the pad
+     - 22.5 ns less the pad delay and tree latency
+
+Early-to-late paths need a minimum delay of the offset: 0.5 ns from A into B and 1.0 ns
+from A into C, about 0.47 times that at the fast corner plus skew. With 250 ps of skew in
+each tree this is one or two delay cells on each cross-voted bit.
+
+The static IR drop limit is 2% per rail at 1.25 times full-load power, which is 1.6% at
+the power of the sustained workload, since drop is linear in current.
+
+Size
+----
+
+The plan counted about 32,000 cells. Synthesis with the copies kept apart gives 92,266
+logic cells and 9,509 registers (commit 57c3612, MUL_BITS = 2), about 2,450 flops in each
+copy. The difference is the triplication itself: each copy has its own next-state logic,
+two voter cells for every flop, and the detectors take two XOR gates for every compared
+bit. ``MUL_BITS`` changes the count by under 1,000 cells across its range, so it is set to
+2, which comes nearest the plan; a MUL takes 16 cycles.
+
 Test
 ----
 
