@@ -1,0 +1,13 @@
+set sdc_root [expr {[info exists ::env(KEELSON_ROOT)] ? $::env(KEELSON_ROOT) : [pwd]}]
+set clk_period 7.518
+set io_strobe 1
+set gpio_async 1
+
+source $sdc_root/constraints/clocks.tcl
+
+# MODE
+# test_mode is strapped low in flight, so scan and the scan pin multiplexers stay idle.
+set_case_analysis 0 [get_ports test_mode]
+
+source $sdc_root/constraints/ports.tcl
+source $sdc_root/constraints/crossings.tcl

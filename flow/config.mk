@@ -1,0 +1,87 @@
+export KEELSON_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export KEELSON_FLOW = $(KEELSON_ROOT)/flow
+export KEELSON_BUILD ?= $(KEELSON_ROOT)/build/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = keelson
+export DESIGN_NICKNAME = keelson
+export NUM_CORES ?= 4
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# SOURCES
+# RTL_FILES comes from flow/flow.mk: packages first, then the rest of rtl/.
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(KEELSON_ROOT)/constraints/keelson_func.sdc
+export KEELSON_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# Setting FOOTPRINT_TCL makes the platform add the I/O cells and bond pads too. The
+# SRAM views are run-time copies (flow/flow.mk) whose A_DOUT max_capacitance reads
+# 0.064 pF for the kit's 6.4e-14, which stops repair (RSZ-0169).
+export ADDITIONAL_LEFS = $(PLATFORM_LIB)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_LIB)/gds/$(SRAM).gds
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_LIB)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(KEELSON_BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_LIB)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_LIB)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(KEELSON_BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# flow/synth.tcl keeps the copies, their units, the voters, the ring and the TAP as
+# modules; every other module is flattened into its parent.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(KEELSON_FLOW)/synth.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 100000000
+export SYNTH_HIER_SEPARATOR = /
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# Plain flops are limited to sg13g2_dfrbpq_1, which swaps pin for pin to the scan
+# flop sg13g2_sdfrbpq_1. Pads are never used as logic.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA follow from the synthesized area (flow/outline.tcl).
+-include $(KEELSON_BUILD)/outline.mk
+export FOOTPRINT_TCL = $(KEELSON_FLOW)/pads.tcl
+export PRE_FLOORPLAN_TCL = $(KEELSON_FLOW)/preserve.tcl
+export POST_FLOORPLAN_TCL = $(KEELSON_FLOW)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+export POST_MACRO_PLACE_TCL = $(KEELSON_FLOW)/clock_cells.tcl
+export TAPCELL_TCL = $(KEELSON_FLOW)/rows.tcl
+export PDN_TCL = $(KEELSON_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(KEELSON_FLOW)/pad_straps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+# Timing-driven mode crashed in its rebuffering (RSZ-2008 on a pad's core-side pin),
+# and routability inflation left the shared cells outside the bands no room to
+# converge (GPL-0307). Timing and congestion are repaired and read after placement.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The cells outside the bands spread through narrow strips and channels, where the
+# stock step (1.05) made the top-level region diverge at an overflow of about 0.3
+# (GPL-0307). Global placement stops at 0.3 and legalization takes it from there.
+export MAX_PLACE_STEP_COEF = 1.02
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
+export PRE_DETAIL_PLACE_TCL = $(KEELSON_FLOW)/fence_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(KEELSON_FLOW)/place_check.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(KEELSON_FLOW)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,51 @@
+source $::env(KEELSON_FLOW)/plan.tcl
+
+# CELLS ADDED IN BANDS
+# Repair adds buffers and gates that join no group, and legalization would push every
+# one that stands in a band out to a strip. A new cell of a copy (named under its
+# u_copy_*) joins its own band set, or the copy's band nearest to it; any other cell
+# joins the band it stands in.
+set block [ord::get_db_block]
+set bands {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region ne "NULL" && [regexp {^copy_([abc])_(north|south)$} [$region getName] -> copy set]} {
+    lappend bands [list $copy $set $group [lindex [$region getBoundaries] 0]]
+  }
+}
+
+proc distance_to {box x y} {
+  set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set name [plain_name $inst]
+  set copy [expr {[regexp {^u_copy_([abc])/} $name -> own] ? $own : ""}]
+  set set [band_set $name]
+  set best ""
+  foreach band $bands {
+    lassign $band band_copy band_set group box
+    if {$copy ne "" && ($band_copy ne $copy || ($set ne "" && $band_set ne $set))} {
+      continue
+    }
+    set distance [distance_to $box $x $y]
+    if {$copy eq "" && $distance > 0} {
+      continue
+    }
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $group]
+    }
+  }
+  if {$best ne ""} {
+    [lindex $best 1] addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 903 "$joined added cells joined a copy band."

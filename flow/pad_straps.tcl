@@ -1,0 +1,149 @@
+# VDD PAD STRAPS
+# pdngen joins the ring only to pad pins on the pad's inner edge, which the VSS pads
+# have and the VDD pads lack: their core-side vdd pin on TopMetal2 lies behind the vss
+# rail. Each VDD pad therefore gets a TopMetal2 strap from that pin onto the outer
+# (VDD) ring, which is TopMetal2 on the north and south sides; on the east and west
+# sides the ring is TopMetal1, and the strap takes copies of the ring's own
+# TopMetal1 to TopMetal2 via where it crosses.
+set block [ord::get_db_block]
+set vdd [$block findNet VDD]
+set tech [ord::get_db_tech]
+set top2 [$tech findLayer TopMetal2]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# The VDD ring: its longest piece on each side of the core.
+set ring {}
+set corner_via ""
+foreach swire [$vdd getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      set via [$wire getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+          && ($corner_via eq "" || [$wire getDX] > [lindex $corner_via 1])} {
+        set corner_via [list $via [$wire getDX] [$wire getDY]]
+      }
+      continue
+    }
+    set side ""
+    if {[$wire yMax] <= [$core yMin]} { set side south }
+    if {[$wire yMin] >= [$core yMax]} { set side north }
+    if {[$wire xMax] <= [$core xMin]} { set side west }
+    if {[$wire xMin] >= [$core xMax]} { set side east }
+    if {$side eq ""} {
+      continue
+    }
+    set length [expr {max([$wire getDX], [$wire getDY])}]
+    if {![dict exists $ring $side] || $length > [lindex [dict get $ring $side] 0]} {
+      dict set ring $side [list $length [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+foreach side {south north west east} {
+  if {![dict exists $ring $side]} {
+    error "found no VDD ring on the $side side"
+  }
+}
+if {$corner_via eq ""} {
+  error "found no TopMetal1 to TopMetal2 via on the VDD ring"
+}
+lassign $corner_via via via_dx via_dy
+
+# VSS shapes on TopMetal2 that a strap must keep clear of, 3 um apart.
+set ::vss_boxes {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+      lappend ::vss_boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+set ::clearance [ord::microns_to_dbu 3.0]
+
+# The parts of [low, high] along one axis left free by the VSS shapes that overlap
+# the strap's extent on the other axis.
+proc free_spans {low high across_low across_high vertical} {
+  set clearance $::clearance
+  set spans [list [list $low $high]]
+  foreach box $::vss_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$vertical} {
+      lassign [list $y1 $y2 $x1 $x2] b1 b2 a1 a2
+    } else {
+      lassign [list $x1 $x2 $y1 $y2] b1 b2 a1 a2
+    }
+    if {$a2 + $clearance <= $across_low || $a1 - $clearance >= $across_high} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span s1 s2
+      if {$b2 + $clearance <= $s1 || $b1 - $clearance >= $s2} {
+        lappend cut $span
+        continue
+      }
+      if {$b1 - $clearance > $s1} { lappend cut [list $s1 [expr {$b1 - $clearance}]] }
+      if {$b2 + $clearance < $s2} { lappend cut [list [expr {$b2 + $clearance}] $s2] }
+    }
+    set spans $cut
+  }
+  return $spans
+}
+
+set straps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} {
+    continue
+  }
+  set pad [$inst getBBox]
+  set side [expr {[$pad yMax] <= [$core yMin] ? "south" : [$pad yMin] >= [$core yMax] ? "north" :
+                  [$pad xMax] <= [$core xMin] ? "west" : "east"}]
+  # The pin's TopMetal2 shape nearest the core.
+  set pin ""
+  foreach geometry [[$inst findITerm vdd] getGeometries] {
+    lassign $geometry layer box
+    if {[$layer getName] ne "TopMetal2"} {
+      continue
+    }
+    set depth [expr {$side eq "south" ? [$box yMax] : $side eq "north" ? -[$box yMin] :
+                     $side eq "west" ? [$box xMax] : -[$box xMin]}]
+    if {$pin eq "" || $depth > [lindex $pin 0]} {
+      set pin [list $depth [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$pin eq ""} {
+    error "[$inst getName] has no vdd pin on TopMetal2"
+  }
+  lassign $pin depth px1 py1 px2 py2
+  lassign [dict get $ring $side] length rx1 ry1 rx2 ry2
+  set swire [odb::dbSWire_create $vdd ROUTED]
+  switch $side {
+    south { set spans [free_spans $px1 $px2 $py1 $ry2 0] }
+    north { set spans [free_spans $px1 $px2 $ry1 $py2 0] }
+    west  { set spans [free_spans $py1 $py2 $px1 $rx2 1] }
+    east  { set spans [free_spans $py1 $py2 $rx1 $px2 1] }
+  }
+  foreach span $spans {
+    lassign $span low high
+    switch $side {
+      south { odb::dbSBox_create $swire $top2 $low $py1 $high $ry2 STRIPE }
+      north { odb::dbSBox_create $swire $top2 $low $ry1 $high $py2 STRIPE }
+      west  { odb::dbSBox_create $swire $top2 $px1 $low $rx2 $high STRIPE }
+      east  { odb::dbSBox_create $swire $top2 $rx1 $low $px2 $high STRIPE }
+    }
+    if {$side in {west east}} {
+      set x [expr {($rx1 + $rx2) / 2}]
+      set pitch [expr {$via_dy + $::clearance}]
+      for {set y [expr {$low + $via_dy / 2}]} {$y + $via_dy / 2 <= $high} {incr y $pitch} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
+    }
+  }
+  if {![llength $spans]} {
+    error "no room for a strap from [$inst getName] to the ring"
+  }
+  incr straps
+}
+utl::info FLW 904 "Joined $straps VDD pads to the core ring."
+
+source $::env(KEELSON_FLOW)/supply_check.tcl
