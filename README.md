@@ -12,7 +12,41 @@ pads.
 
 ![Placed layout](runs/layout.png)
 
-PLACEHOLDER_RESULTS
+## Status
+
+Not signed off. The RTL is complete at full size and passes its testbench; the design is
+placed but misses timing by far, and no clock tree, routing or GDS exists yet. Figures
+come from commit cf7d105 unless a row says otherwise; the run records are in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Testbench on the RTL | every run passes | 11 of 11 runs pass | `signoff --only lock,design,bench` |
+| Dependent ALU instructions | CPI at most 1.0 | 1.0 | bench `workload` |
+| Load to use | at most 4 cycles | 4 | bench `workload` |
+| MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 6bb98ae |
+| Coverage | 90% lines and branches | lines pass, branches 89.2% | `signoff --only coverage`, commit 6bb98ae |
+| Size | at most 96,000 logic cells | 92,266 (planned 32,000) | r02 |
+| Starting utilization | 52% | 51.9% (core 2,880 x 1,538.46 um) | r03 |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -16.67 ns | r03 |
+| Hold, placed | 0 | -0.35 ns slow, -0.75 ns fast | r03 |
+| Global-route overflow at placement | 0 | 53 | r03 |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | r03 |
+| Floorplan and scan targets | pass | pass | r03 |
+| Copy offsets, skew, idle and partial-load power, IR drop, DRC, LVS | see the limits | not run: no clock tree or routing yet | |
+
+## Open
+
+- Timing: the memory grant, the M1 hold and the fetch request form one combinational
+  chain across the core and the memory controller (r03); the RTL must be cut before the
+  clock tree is built.
+- Branch coverage is 0.8 points short; four mutants survive, with their reasons in the
+  test plan.
+- Scan chains are not stitched, and the scan shift simulation, the four-state reset
+  simulation, the clock offset, clock-gating, power, IR and separation scripts are not
+  written yet.
+- Not run: the clock tree, routing, GDS, and every sign-off check beyond lock, design,
+  bench, mutants, coverage, size and the early checks.
 
 ## Documents
 
