@@ -1,0 +1,45 @@
+Keelson-MCU runs
+================
+
+Each run that decided something has a record beside this table. Times are at the slow
+corner unless marked; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 1a2e843
+     - flat synthesis, MUL_BITS 2, 4, 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 41,913 to 42,818 cells (copies merged)
+   * - r02
+     - 1a2e843, 57c3612
+     - synthesis, size check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 104,880 then 92,266 logic cells
+   * - r03
+     - cf7d105
+     - placement, repair_design, early sign-off
+     - -16.67
+     - -45,999
+     - -0.35 (fast -0.75)
+     - 53
+     - \-
+     - 104,385 cells, 54.3% of 2,880 x 1,538.46 um
