@@ -270,3 +270,16 @@ design:
   It matters only while copy B holds a stale 1 there and copies A and C hold 0, that is,
   in a freeze of B that starts with the bit set, which neither freeze of B in the bench
   does.
+
+Cases for parts not built yet
+-----------------------------
+
+These cases wait for scan stitching and the clock tree, and are not run yet:
+
+- Scan capture through a unit clock gate whose functional enable is stuck at 0: with the
+  gates' test enable on scan enable, the capture cycle must miss that unit's flops in the
+  chain's unload (second review, case 5).
+- The netlist holds four root cells on the clk pad's core-side net, one for each of trees
+  S, A, B and C, and no cell drives two of the trees (second review, case 3).
+- The copy offsets, the window edges and the skew of each tree at all three corners, by
+  the clock offset script (first review, finding 4).
