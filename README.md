@@ -46,7 +46,8 @@ come from commit cf7d105 unless a row says otherwise; the run records are in `ru
   simulation, the clock offset, clock-gating, power, IR and separation scripts are not
   written yet.
 - Not run: the clock tree, routing, GDS, and every sign-off check beyond lock, design,
-  bench, mutants, coverage, size and the early checks.
+  bench, mutants, coverage, size and the early checks. The Makefile has no target for the
+  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) yet, since nothing is routed.
 
 ## Documents
 
