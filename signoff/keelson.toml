@@ -45,3 +45,19 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The kit's cell models carry no delay, so the reset glitch filters would pass every pulse.
 [sim]
 models = ["tb/keelson_delay_cells.v"]
+
+# PADS AND MACRO PINS
+[[timing.macro_pin]]
+name = ["u_pads/u_pad_*/pad"]
+reason = "the flight board loads every output with 8 pF, inside the pads' characterized tables (to 10 pF) but above their Liberty limit of about 2.2 pF"
+
+[[timing.macro_pin]]
+name = ["u_shared/u_*mem_bank*/u_sram/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, a unit slip for 64 fF that no load meets; the SDC holds these pins to 64 fF"
+
+# SCAN
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops replace the plain flops before the power grid is built, and the chains are stitched after placement"
