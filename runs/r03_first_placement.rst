@@ -48,8 +48,8 @@ the next fetch request, which goes on to the macro pins. And ``repair_design`` a
 placement buffers the high fanouts with chains of ``sg13g2_buf_1`` (0.4 to 1.2 ns each)
 and leaves weak drivers such as a ``sg13g2_nor3_1`` with a 2.07 ns slew on the grant.
 
-A timing repair on the placed database (``repair_timing -setup``, 1,470 passes) brought
-the slow-corner WNS from -16.67 to -10.11 ns, with the worst endpoint moving to the
+A timing repair on the placed database (``repair_timing -setup``, 18.5 minutes) brought
+the slow-corner WNS from -16.67 to -10.11 ns (TNS -22,984 ns, fast-corner setup -0.53 ns), with the worst endpoint moving to the
 ``A_REN`` pin of IMEM bank 4: the fetch request to the macros is also too deep. So
 repair alone does not close it, and the RTL must be cut, which is the next step:
 
@@ -60,5 +60,13 @@ repair alone does not close it, and the RTL must be cut, which is the next step:
 - The BIST compare beside each macro (the congestion map shows the IMEM channel full of
   the 576 ``dout`` nets that run to the engine in the DMEM strip).
 
+Global routing with 30 extra iterations in place of the report's 15 took overflow from 53
+to 8 (11 minutes). The closest copies of any flop are 34.0 um apart (limit 20). The scan
+enable and scan data pins of the 9,030 scan flops stay open until the chains are stitched;
+repairing a 9,000-load scan-enable net at placement took over an hour, so stitching needs
+its own buffer tree for it.
+
 Not run at this stage: clock tree, routing, parasitics, and every sign-off check but the
-early ones.
+early ones. The bus-hold flops of ``keelson_clocks`` run on the copy trees but sit
+outside the fences, so the separation check does not cover them, and the TopMetal2
+straps that join the VDD pads to the core ring are not DRC-checked yet.

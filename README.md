@@ -40,6 +40,8 @@ come from commit cf7d105 unless a row says otherwise; the run records are in `ru
 - Timing: the memory grant, the M1 hold and the fetch request form one combinational
   chain across the core and the memory controller (r03); the RTL must be cut before the
   clock tree is built.
+- The bus-hold flops of `keelson_clocks` sit outside the fences, so the copy-separation
+  check does not cover them; the hand-made VDD pad straps are not DRC-checked.
 - Branch coverage is 0.8 points short; four mutants survive, with their reasons in the
   test plan.
 - Scan chains are not stitched, and the scan shift simulation, the four-state reset
