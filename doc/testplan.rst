@@ -283,3 +283,27 @@ These cases wait for scan stitching and the clock tree, and are not run yet:
   S, A, B and C, and no cell drives two of the trees (second review, case 3).
 - The copy offsets, the window edges and the skew of each tree at all three corners, by
   the clock offset script (first review, finding 4).
+
+Cases from the model checking
+-----------------------------
+
+The Keelson-MCU model-checking note proposes a directed case for each counterexample of
+its two models. Three of them are in the runs; three are not written yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Where it is tested
+   * - Store between a scrub read and its write-back
+     - ``ecc``, by the store sweep (best effort, as noted above)
+   * - Partial store onto an uncorrectable word
+     - ``ecc`` (a byte store into an uncorrectable word faults and writes nothing)
+   * - Fetch waiting in a read register during a load-use stall
+     - ``review`` (load-use stalls on IMEM loads with the scrubbers every 16 cycles)
+   * - Instruction buffer overflow behind a DIV
+     - not written yet
+   * - Fetch granted in the redirect cycle decoded in place of the target
+     - not written yet
+   * - Consumer of a bus load released while the load is still in M2
+     - not written yet
