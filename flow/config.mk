@@ -112,10 +112,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the detailed router clears less overflow in an hour than the global router in half
 # an hour, so the longer one is kept. The IMEM block's gaps need the real fix.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
-# Detailed routing ends after two rounds, and the leftover violations go to the report
+# Detailed routing ends after its first round, and the leftover violations go to the report
 # and to sign-off's DRC: at 12 threads r10's first round alone ran at 10% in 13 minutes.
 # The antenna repair after it, which reruns the detailed router, is left out too.
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antennas are repaired after detailed routing only. After global routing each round
 # reroutes thousands of nets through all congestion rounds: r10's first round had not
