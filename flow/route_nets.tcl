@@ -13,9 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
 # DECAP
 # Activ and GatPoly fell short of their global density on a test stream of r10 (AFil.g,
 # GFil.g): the rows' free sites carry no diffusion or poly. Decap cells go into the free
-# sites now, ahead of the wires, since placed after routing they break spacing to them;
-# the fill stage closes the gaps narrower than sg13g2_decap_4 with plain fill cells.
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+# sites now, ahead of the wires, since placed after routing they break spacing to them.
+# Gaps of an odd number of sites need the plain fill cells too (DPL-0002), so the rows
+# are filled here and the fill stage finds them full.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
