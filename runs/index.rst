@@ -151,3 +151,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 1,112 trim cells, tree S 345 ps late
+   * - t11
+     - 22eca88 RTL, flow of 04572d5 with band sets side by side (not adopted)
+     - placement
+     - -3.70
+     - -7,550
+     - -0.30 (fast -0.68)
+     - 43,244
+     - \-
+     - 132,028 cells, 61.7%
