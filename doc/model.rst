@@ -165,9 +165,9 @@ a UART frame or the watchdog.
 Time estimate
 -------------
 
-The model charges one cycle per instruction, four for a taken branch or jump, 8 for MUL,
+The model charges one cycle per instruction, five for a taken branch or jump, 8 for MUL,
 33 for DIV and REM, two more for a sub-word store to IMEM or DMEM, two more for a peripheral
-register access, four for a trap or ``mret``, and 3 x (3 + W) cycles for each halfword
+register access, five for a trap or ``mret``, and 3 x (3 + W) cycles for each halfword
 bus cycle. The prescaler ticks every PRESCALE + 1 of these cycles. WFI advances time to
 the next event that can set a bit of ``mip``, and the run fails when there is none.
 

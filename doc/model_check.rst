@@ -69,10 +69,12 @@ on either.
   wait, merge) and is granted in the fourth (its write), as in the bank model, and the
   bus or a peripheral holds it any length. M2 and M3 never stall. Loads take their
   answer from the read register in M3.
-* A taken branch redirects fetch in every cycle that it is in X, from its first cycle
-  there until it leaves, to the target that X keeps. Each redirect empties the buffer and
-  makes every fetch granted up to then stale, and answers of stale fetches are dropped in
-  F3.
+* A taken branch decides a redirect in every cycle that it is in X, from its first cycle
+  there until it leaves, to the target that X keeps. The decision is registered, and
+  fetch and D act on it in the next cycle, the redirect cycle. Each redirect empties the
+  buffer and makes every fetch granted up to then stale, and answers of stale fetches
+  are dropped in F3. D issues nothing in a redirect cycle, and the instruction that it
+  issued in the decision cycle is dropped as it enters X.
 * D reads the register bank with source fields that the fetch unit registers for the
   next head. The model holds which fetched word the registered fields came from, and
   selects it at each edge from the state before the edge: the entry behind the head when
@@ -89,15 +91,18 @@ address is 0 or 1. Branch targets are one and two words back, one of each bank p
 A branch that waits in X fetches its target again after every redirect, so stale fetches
 of the target address are in flight when it leaves. The address alone therefore cannot
 tell a stale word, and each fetched word carries a flag that only the checks read: every
-redirect sets it on the words in flight, and D must never decode a word with it set.
+redirect sets it on the words in flight, and D must never decode a word with it set. In
+the same way an instruction that D issues in a decision cycle is flagged, and X must
+never act on it.
 
 The model checks:
 
 * every fetch answer is taken from a read register loaded in the cycle before, and no
   fetched word is dropped because the buffer is full;
-* every instruction that D issues is the word fetched from the next program address after
-  the last redirect (no word lost, duplicated, reordered, stale or taken from another
-  master's read);
+* every instruction that D issues outside a decision cycle is the word fetched from the
+  next program address after the last redirect (no word lost, duplicated, reordered,
+  stale or taken from another master's read);
+* no instruction that D issued in a decision cycle executes in X;
 * the registered source fields always belong to the head of the buffer, the word that D
   decodes (an invariant);
 * load answers and the read-modify-write merge use the read register of their own read;
@@ -114,40 +119,46 @@ the log does not say "No error found". It then runs each model once with one rul
 inverted (the switches are at the top of each model) and fails unless that run reports
 its counterexample, so every check below is seen to fail on a bad rule.
 
-Results of the last run (four threads, on a shared machine with a load average of 4 to 7):
+Results of the last run (two threads, with ``RUMUR_FLAGS`` set on the command line, on
+a shared machine with a load average of about 14):
 
 ==============  ==========  =======  ===========  ======
 Model           State bits  States   Rules fired  Time
 ==============  ==========  =======  ===========  ======
-``banks.m``     198         703,006  14,371,846   100 s
-``pipeline.m``  185         142,061  9,404,673    109 s
+``banks.m``     198         703,006  14,371,846   138 s
+``pipeline.m``  199         162,809  10,379,781   190 s
 ==============  ==========  =======  ===========  ======
 
 The inverted runs in the same target:
 
-======================================  =======  ====
+======================================  =======  =====
 Run                                     States   Time
-======================================  =======  ====
-``banks`` CANCEL_FROM_READ              91,922   1 s
-``banks`` RMW_SKIPS_BAD_WORD            44,608   1 s
-``pipeline`` FETCH_INTO_BUFFER          289,911  42 s
-``pipeline`` COUNT_F3_IN_FLIGHT         3,747    0 s
-``pipeline`` LOAD_USE_BY_STAGE          44,739   2 s
-``pipeline`` DROP_REDIRECT_CYCLE_FETCH  335      0 s
+======================================  =======  =====
+``banks`` CANCEL_FROM_READ              38,175   1 s
+``banks`` RMW_SKIPS_BAD_WORD            36,666   0 s
+``pipeline`` FETCH_INTO_BUFFER          725,749  224 s
+``pipeline`` COUNT_F3_IN_FLIGHT         59,383   8 s
+``pipeline`` LOAD_USE_BY_STAGE          115,986  24 s
+``pipeline`` DROP_REDIRECT_CYCLE_FETCH  103,731  22 s
 ``pipeline`` SOURCE_FROM_F3             7        0 s
-======================================  =======  ====
+``pipeline`` KILL_WRONG_PATH            1,477    0 s
+======================================  =======  =====
 
-Most of each time is the liveness proof. The whole target, with the seven inverted runs
-and the compiles, took 297 s. An earlier run of the pipeline model alone at a load
-average of about 13 took 127 s. The previous pipeline model, with the partial store
-granted in R + 2 and one redirect per branch, gave 142,069 states in 95 s on the same
-machine: the third cycle of the read-modify-write adds states, and a branch that waits
-in X now keeps the buffer empty, which removes about as many. The bank model before its
-merge phase (merged write in R + 2) gave 399,326 states in 56 s.
+Most of each time is the liveness proof. The whole target, with the eight inverted runs
+and the compiles, took about 11 minutes. The pipeline model alone took 295 s with one
+thread. The version before the registered redirect, which redirected fetch straight from
+X, gave 142,061 states in 109 s with four threads at a load average of 4 to 7, so the
+registered decision and its target add about 15% to the states. Another run of that
+version alone at a load average of about 13 took 127 s. An older pipeline model, with
+the partial store granted in R + 2 and one redirect per branch, gave 142,069 states in
+95 s on the same machine: the third cycle of the read-modify-write adds states, and a
+branch that waits in X keeps the buffer empty, which removes about as many. The bank
+model before its merge phase (merged write in R + 2) gave 399,326 states in 56 s.
 
-The FETCH_INTO_BUFFER run depends most on how the threads share the search. It took 98 s
-in a run at a load average of about 23, and 805 s (1,139,704 states) with one thread,
-which is how its shortest trace below was found.
+The FETCH_INTO_BUFFER run depends most on how the threads share the search. With the
+version before the registered redirect it took 42 s with four threads, 98 s in a run at
+a load average of about 23, and 805 s (1,139,704 states) with one thread, which is how
+its shortest trace below was found.
 
 Decisions
 ---------
@@ -177,13 +188,15 @@ open.
    D included) plus the fetches in F2 and F3 that are not stale, plus one, are at most 4.
    No credit is taken for D issuing in the same cycle. In steady flow this still allows a
    fetch every cycle (1 + 2 + 1 = 4) (counterexample 4).
-#. **Redirect.** A taken branch redirects in every cycle that it is in X, from its first
-   cycle there until it leaves, and the last redirect is the one that counts. X keeps the
-   target of a branch that waits behind M1, so every redirect goes to the same address.
-   At each redirect edge the buffer is emptied, the word in F3 is dropped, and every
-   fetch granted up to and including that cycle is marked stale. This includes the fetch
-   that F1 is granted in the redirect cycle itself, because ``fetch_req_o`` comes from
-   voted state and cannot see the redirect (counterexample 5).
+#. **Redirect.** A taken branch decides a redirect in every cycle that it is in X, from
+   its first cycle there until it leaves, and the last redirect is the one that counts.
+   The decision is registered, and fetch acts on it in the next cycle, the redirect
+   cycle. X keeps the target of a branch that waits behind M1, so every redirect goes to
+   the same address. At the end of each redirect cycle the buffer is emptied, the word in
+   F3 is dropped, and every fetch granted up to and including that cycle is marked
+   stale. This includes the fetch that F1 is granted in the redirect cycle itself,
+   because ``fetch_req_o`` comes from voted state and cannot see the redirect
+   (counterexample 5).
 #. **Load-use by stage.** D holds an instruction that uses a load's result while that
    load is in X, M1 or M2. With no hold in X or M1 this is the load-to-use of four
    cycles. A hold ahead of the load lengthens it, so it must not be built as a count of
@@ -194,6 +207,11 @@ open.
    otherwise the word that F3 writes in that cycle. Otherwise the fields are kept. A word
    that reaches an empty buffer is therefore decoded in the next cycle with its own
    fields (counterexample 7).
+#. **Wrong path.** D cannot see a decision in its own cycle, so it may issue the
+   instruction behind the branch. That instruction enters X in the redirect cycle and is
+   dropped there, and D issues nothing in the redirect cycle. An instruction that was in
+   X in the decision cycle already is the branch itself, waiting behind M1, and stays
+   (counterexample 8).
 
 The bank lock between the read and the write of a read-modify-write is not needed by any
 of the checks. A run of the bank model without it found no error (802,878 states,
@@ -325,12 +343,14 @@ Cycle       Event
 ==========  ==============================================================
 1 to 3      Words 0, 1, 2 fetched
 4           D issues word 0, a taken branch back to word 7; F1 fetches word 3
-5           Branch in X, which it leaves at this edge, redirects: buffer
-            emptied, word 2 in F3 dropped, word 3 in F2 marked stale; F1 is
-            granted word 4, not marked stale
-6           Word 3 dropped in F3; F1 fetches word 7
-7           Word 4 goes into the buffer
-8           D decodes word 4 where word 7 is due
+5           Branch in X, which it leaves at this edge, decides the redirect;
+            D issues word 1; F1 fetches word 4
+6           Redirect cycle: word 1 dropped in X, buffer emptied, word 3 in
+            F3 dropped, word 4 in F2 marked stale; F1 is granted word 5, not
+            marked stale
+7           Word 4 dropped in F3; F1 fetches word 7
+8           Word 5 goes into the buffer
+9           D decodes word 5 where word 7 is due
 ==========  ==============================================================
 
 Rumur reports "instruction decoded out of order or from a stale read register". Decided:
@@ -390,6 +410,30 @@ Testbench case ``+test=source_fields``: a taken ``jal`` to each of the eight IME
 offsets, where the first instruction at the target and the one after it read different
 registers; the same with a ``sb`` to IMEM ahead of the ``jal``, which keeps fetch off
 its bank. Every result must match the reference model.
+
+8. Instruction behind a deciding branch (``KILL_WRONG_PATH``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule tried: D issues nothing in the redirect cycle, and X takes whatever D issued before
+it.
+
+==========  ==============================================================
+Cycle       Event
+==========  ==============================================================
+1 to 3      Words 0, 1, 2 fetched
+4           D issues word 0, a taken branch
+5           Branch in X decides the redirect and leaves; D issues word 1
+6           Redirect cycle: word 1 executes in X
+==========  ==============================================================
+
+Rumur reports "wrong-path instruction executed in X". D cannot see the decision in its
+own cycle, so the instruction behind every taken branch that D has ready reaches X.
+Decided: decision 10.
+
+Testbench case ``+test=wrong_path``: a taken ``beq``, ``jal`` and ``jalr`` at each of the
+eight bank offsets, each with a CSR write, a store, a load with an access fault, a MUL or
+an ``ecall`` right behind it. None of these may write a register, a CSR or memory, trap,
+or count in ``minstret``.
 
 Left out
 --------

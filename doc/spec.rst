@@ -329,7 +329,7 @@ Pipeline
 
 A dependent ALU instruction issues in the next cycle. A load's result reaches X four
 cycles after the load was in X (load-to-use of four cycles). A taken branch or jump
-costs four cycles. MUL takes 32 / ``MUL_BITS`` cycles in X (8 with the default of 4),
+costs five cycles. MUL takes 32 / ``MUL_BITS`` cycles in X (8 with the default of 4),
 DIV and REM 33. Sub-word stores to IMEM or DMEM are read-modify-write and stall M1 for
 three cycles.
 
@@ -341,13 +341,25 @@ the buffer entries (D's included), the live fetches in F2 and F3, and the new on
 at most four, with no credit for D issuing in the same cycle; in steady flow this still
 allows one fetch a cycle.
 
-A redirect (taken branch or jump, trap, mret, fence.i) happens in every cycle that its
-instruction is in X, from its first cycle there up to the one in which it leaves, so it
-does not wait for the memory grant of the instruction in M1. At each such edge the
-buffer is emptied, F3's word is dropped, and every fetch granted up to and including
-that cycle is stale, including the one F1 is granted in the redirect cycle, since
-``fetch_req_o`` comes from voted state. Only the last redirect counts, and X keeps the
-operands of a waiting jump, so every redirect of one instruction has the same target.
+A redirect (taken branch or jump, trap, mret, fence.i) is decided in X and registered
+with its target. Fetch and D act on it in the next cycle, the redirect cycle, so no path
+from the X operands, the bypass, the adder or the branch comparison reaches fetch or the
+issue in D. An instruction decides a redirect in every cycle that it is in X, from its
+first cycle there up to the one in which it leaves, so the decision does not wait for
+the memory grant of the instruction in M1. At the end of each redirect cycle the buffer
+is emptied, F3's word is dropped, and every fetch granted up to and including that cycle
+is stale, including the one F1 is granted in the redirect cycle, since ``fetch_req_o``
+comes from voted state. Only the last redirect counts, and X keeps the operands of a
+waiting jump, so every redirect of one instruction has the same target.
+
+D issues nothing in a redirect cycle. The instruction that D issued in the cycle of the
+decision enters X in the redirect cycle and is dropped there. It writes no register or
+CSR, makes no memory request, starts no MUL or DIV, takes no trap or interrupt and is not
+counted in minstret. An instruction that was already in X before the redirect cycle is
+the deciding one, still waiting for M1, and stays. A misaligned jump target, branch
+target or load or store address traps as its instruction leaves X, and the check never
+holds X back, so the adder and the branch comparison stay out of the advance of X as
+well.
 
 D reads the register bank with source fields that the fetch unit registers for the next
 head of the buffer, so the read does not wait for the head multiplexer. The hazard check

@@ -285,8 +285,8 @@ Coverage
 --------
 
 The sign-off coverage check counts the RTL lines and branches that the eleven runs reach
-together, and needs 90% of each. The last measurement reached 98.5% of the lines (1,617
-of 1,642) and 97.2% of the branches (840 of 864). No exclusion is declared. These
+together, and needs 90% of each. The last measurement reached 98.5% of the lines (1,621
+of 1,646) and 97.2% of the branches (842 of 866). No exclusion is declared. These
 branches are not reached:
 
 .. list-table::
@@ -425,7 +425,7 @@ Cases from the model checking
 -----------------------------
 
 The Keelson-MCU model-checking note proposes a directed case for each counterexample of
-its two models. All six are in the runs:
+its two models. All seven are in the runs:
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +448,18 @@ its two models. All six are in the runs:
    * - Consumer of a bus load released while the load is still in M2
      - ``review`` (bus loads at XBUS_WAIT 0xFF used at once, one instruction behind and as
        store data, and a DMEM load held in X behind a byte store)
+   * - Instruction issued behind a deciding branch acting in X
+     - ``review`` (the first mark behind each taken ``beq``, ``jal`` and ``jalr``), and the
+       core unit test (a CSR write, store, load, faulting load, MUL and ``ecall`` behind a
+       taken branch or jump, a store behind ``jalr``, behind ``mret`` and behind a branch
+       held in X by a byte store, with ``minstret`` counted across them)
 
 In a trace of the ``review`` run all three situations occur at every offset. The buffer
 fills to four entries with nothing in F2 or F3 and F1 stopped behind each DIV, MUL and
 bus load. F1 is granted a fetch in every cycle in which a taken branch redirects, and
-each of those answers is dropped in F3, so no mark is ever issued. Each consumer of a
-bus load waits in D through the 108 cycles of the bus access and then while its load is
-in M2.
+each of those answers is dropped in F3. Each consumer of a bus load waits in D through
+the 108 cycles of the bus access and then while its load is in M2.
+
+D may issue the first mark behind a taken branch in the cycle of the branch's decision,
+and X must then drop it, so the marks check the wrong-path kill as well. No later mark
+can be issued, since D issues nothing in the redirect cycle.

@@ -67,12 +67,12 @@ MISA_VALUE = 0x4000_1010
 MIE_MASK = 1 << IRQ_TIMER | 1 << IRQ_EXTERNAL | 1 << IRQ_PIN_FAULT
 
 # Cycles per event, used only to place timer ticks, UART frames and wake-ups.
-COST_TAKEN = 4
+COST_TAKEN = 5
 COST_MUL = 8
 COST_DIV = 33
 COST_RMW = 2
 COST_PERIPH = 2
-COST_TRAP = 4
+COST_TRAP = 5
 
 # Reads and edges within this many cycles of a GPIO write are marked unknown.
 GPIO_DELAY = 9

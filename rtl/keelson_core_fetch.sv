@@ -70,7 +70,7 @@ module keelson_core_fetch
   assign running_o    = voted.running;
   assign head_valid_o = (voted.count != 3'd0);
   assign head_o       = voted.buffer[voted.read_ptr];
-  assign decode_pc_o  = voted.decode_pc;
+  assign decode_pc_o  = {target_i[31:14], voted.decode_pc};
   assign head_rs1_o   = voted.head_rs1;
   assign head_rs2_o   = voted.head_rs2;
   assign head_uses_o  = voted.head_uses;
@@ -84,7 +84,7 @@ module keelson_core_fetch
   (* keep *) logic [1:0]  write_ptr_next;
 
   assign fetch_pc_next  = voted.fetch_pc + 12'd1;
-  assign decode_pc_next = voted.decode_pc[13:2] + 12'd1;
+  assign decode_pc_next = voted.decode_pc + 12'd1;
   assign read_ptr_next  = voted.read_ptr + 2'd1;
   assign write_ptr_next = voted.write_ptr + 2'd1;
 
@@ -120,7 +120,7 @@ module keelson_core_fetch
     if (redirect_i) begin
       state_d.fetch_outside = (target_i[31:14] != '0);
       state_d.fetch_pc  = target_i[13:2];
-      state_d.decode_pc = target_i;
+      state_d.decode_pc = target_i[13:2];
       state_d.pending1  = 1'b0;
       state_d.pending2  = 1'b0;
       state_d.count     = 3'd0;
@@ -141,7 +141,7 @@ module keelson_core_fetch
 
       if (pop_i) begin
         state_d.read_ptr = read_ptr_next;
-        state_d.decode_pc[13:2] = decode_pc_next;
+        state_d.decode_pc = decode_pc_next;
       end
 
       state_d.count = voted.count + {2'd0, answer} - {2'd0, pop_i};

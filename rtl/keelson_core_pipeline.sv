@@ -100,6 +100,14 @@ module keelson_core_pipeline
 
   assign x_ctrl = voted.x_ctrl;
 
+  // WRONG-PATH KILL
+  // The instruction that D issued in the cycle of a redirect decision enters X together
+  // with the registered redirect and is dropped there. One that was in X in the decision
+  // cycle already is the deciding instruction, still waiting for M1, and stays live.
+  logic x_live;
+
+  assign x_live = voted.x_valid && !(voted.redirect && voted.x_first);
+
   // X OPERANDS
   // The one-cycle bypass from X/M1 and the load bypass from M3/W enter here.
   logic [31:0] a;
@@ -174,11 +182,13 @@ module keelson_core_pipeline
 
   // TRAPS AND STALLS
   // An access fault reported in M3 is taken one cycle later, from W, and wins over X.
-  // A taken branch to a misaligned target traps without holding X back, so the
-  // branch comparison stays out of the advance of X.
+  // A misaligned target or address traps as its instruction leaves X, and the check never
+  // holds X back, so the adder and the branch comparison stay out of the advance of X,
+  // the issue in D and the D/X registers.
   logic w_trap;
   logic take_irq;
   logic x_exception;
+  logic x_misaligned;
   logic x_trap;
   logic x_busy;
   logic m1_memory;
@@ -187,39 +197,47 @@ module keelson_core_pipeline
   logic x_free;
   logic change_flow;
 
-  assign w_trap      = voted.w_valid && voted.w_err;
-  assign take_irq    = irq_i && !x_ctrl.wfi;
-  assign x_exception = voted.x_valid && !w_trap
-                    && (take_irq || x_ctrl.exc || jump_misaligned || mem_misaligned);
-  assign x_trap      = x_exception || (voted.x_valid && !w_trap && branch_misaligned);
-  assign x_busy      = (x_ctrl.muldiv && !md_ready_i) || (x_ctrl.wfi && !wake_i);
-  assign m1_memory   = voted.m1_valid && (voted.m1_load || voted.m1_store);
-  assign m1_hold     = m1_memory && !lsu_gnt_o;
-  assign x_advance   = voted.x_valid && !w_trap && !x_exception && !x_busy && !m1_hold;
-  assign x_free      = !voted.x_valid || x_advance;
-  assign change_flow = taken || x_ctrl.jalr || x_ctrl.fencei || x_ctrl.mret;
+  assign w_trap       = voted.w_valid && voted.w_err;
+  assign take_irq     = irq_i && !x_ctrl.wfi;
+  assign x_exception  = x_live && !w_trap && (take_irq || x_ctrl.exc);
+  assign x_misaligned = jump_misaligned || mem_misaligned || branch_misaligned;
+  assign x_trap       = x_exception || (x_advance && x_misaligned);
+  assign x_busy       = (x_ctrl.muldiv && !md_ready_i) || (x_ctrl.wfi && !wake_i);
+  assign m1_memory    = voted.m1_valid && (voted.m1_load || voted.m1_store);
+  assign m1_hold      = m1_memory && !lsu_gnt_o;
+  assign x_advance    = x_live && !w_trap && !x_exception && !x_busy && !m1_hold;
+  assign x_free       = !x_live || x_advance;
+  assign change_flow  = taken || x_ctrl.jalr || x_ctrl.fencei || x_ctrl.mret;
 
-  // A jump or branch in X redirects fetch in every cycle that it waits for M1, so the
-  // redirect does not depend on the memory grant. Its operands are held with it, so each
-  // of those cycles sends fetch to the same target.
-  assign redirect_o = w_trap || x_trap || (voted.x_valid && !w_trap && !x_exception && change_flow);
+  // REDIRECT
+  // The decision is registered and reaches fetch and D one cycle later. A jump or branch
+  // in X decides it in every cycle that it waits for M1, so fetch starts on the target
+  // before the grant. Its operands are held with it, so each of those cycles sends fetch
+  // to the same target.
+  logic        redirect;
+  logic [31:2] target;
 
-  // a branch that traps for its target still leaves X, but is not counted
-  logic x_retire;
-
-  assign x_retire = x_advance && !branch_misaligned;
+  assign redirect = w_trap || x_trap || (x_live && !w_trap && !x_exception && change_flow);
 
   always_comb begin
     if (w_trap || x_trap) begin
-      target_o = mtvec_i;
+      target = mtvec_i;
     end else if (x_ctrl.mret) begin
-      target_o = mepc_i;
+      target = mepc_i;
     end else begin
-      target_o = jump_target[31:2];
+      target = jump_target[31:2];
     end
   end
 
-  assign asleep_o = voted.x_valid && x_ctrl.wfi && !wake_i
+  assign redirect_o = voted.redirect;
+  assign target_o   = voted.target;
+
+  // an instruction that traps for its target or address leaves X, but is not counted
+  logic x_retire;
+
+  assign x_retire = x_advance && !x_misaligned;
+
+  assign asleep_o = x_live && x_ctrl.wfi && !wake_i
                  && !voted.m1_valid && !voted.m2_valid && !voted.m3_valid && !voted.w_valid;
 
   // TRAP ENTRY
@@ -253,7 +271,7 @@ module keelson_core_pipeline
   end
 
   // CSR ACCESS AND RETIREMENT
-  assign csr_active_o  = (voted.x_valid && !asleep_o) || voted.w_err;
+  assign csr_active_o  = (x_live && !asleep_o) || voted.w_err;
   assign csr_write_o   = x_advance && x_ctrl.csr && x_ctrl.csr_write;
   assign csr_index_o   = x_ctrl.csr_index;
   assign csr_op_o      = x_ctrl.funct3[1:0];
@@ -263,7 +281,7 @@ module keelson_core_pipeline
 
   // MULTIPLY AND DIVIDE
   // They take their operands from the D/X registers, never through the bypass.
-  assign md_active_o = voted.x_valid && x_ctrl.muldiv;
+  assign md_active_o = x_live && x_ctrl.muldiv;
   assign md_first_o  = voted.x_first;
   assign md_op_o     = x_ctrl.funct3;
   assign md_a_o      = voted.x_a;
@@ -342,7 +360,7 @@ module keelson_core_pipeline
       logic hit_m3;
       logic hit_w;
 
-      hit_x  = voted.x_valid && x_ctrl.rd_write && (x_ctrl.rd == source[i]);
+      hit_x  = x_live && x_ctrl.rd_write && (x_ctrl.rd == source[i]);
       hit_m1 = voted.m1_valid && voted.m1_rd_write && (voted.m1_rd == source[i]);
       hit_m2 = voted.m2_valid && voted.m2_rd_write && (voted.m2_rd == source[i]);
       hit_m3 = voted.m3_valid && voted.m3_rd_write && (voted.m3_rd == source[i]);
@@ -374,15 +392,15 @@ module keelson_core_pipeline
   end
 
   // ISSUE
-  // D/X loads whenever X is free; the late redirect only clears x_valid, and
-  // the buffer pop is overridden by the redirect in the fetch unit.
+  // D/X loads whenever X is free. D issues nothing while the registered redirect is set,
+  // and the buffer pop of that cycle is overridden by the redirect in the fetch unit.
   logic d_stall;
   logic d_take;
   logic d_issue;
 
   assign d_stall = (operand_stall != 2'b00) || (refresh_busy_i && source_used[0]);
   assign d_take  = d_valid && !d_stall && x_free;
-  assign d_issue = d_take && !redirect_o;
+  assign d_issue = d_take && !voted.redirect;
   assign pop_o   = d_take && head_valid_i;
 
   logic [31:0] d_a;
@@ -409,6 +427,17 @@ module keelson_core_pipeline
   always_comb begin
     state_d = voted;
 
+    // redirect decision
+    // Fetch takes the upper bits of the decode address from the upper target bits, so
+    // they hold until the next redirect. In the redirect cycle they may not match the
+    // lower decode bits yet, and D issues nothing then. The lower target bits are read
+    // only in the redirect cycle.
+    state_d.redirect     = redirect;
+    state_d.target[13:2] = target[13:2];
+    if (redirect) begin
+      state_d.target[31:14] = target[31:14];
+    end
+
     // D/X
     if (x_free) begin
       state_d.x_valid = d_issue;
@@ -430,7 +459,7 @@ module keelson_core_pipeline
       state_d.x_fwd_a = FWD_NONE;
       state_d.x_fwd_b = FWD_NONE;
     end
-    if (w_trap || x_trap) begin
+    if (w_trap || x_exception) begin
       state_d.x_valid = 1'b0;
     end
 
@@ -438,7 +467,7 @@ module keelson_core_pipeline
     if (w_trap) begin
       state_d.m1_valid = 1'b0;
     end else if (!m1_hold) begin
-      state_d.m1_valid = x_advance;
+      state_d.m1_valid = x_advance && !x_misaligned;
       if (x_advance) begin
         state_d.m1_rd_write = x_ctrl.rd_write;
         state_d.m1_rd       = x_ctrl.rd;

@@ -132,7 +132,7 @@ package keelson_core_pkg;
     logic [3:0][32:0] buffer;  // {access fault, instruction}
     logic             fetch_outside;  // fetch address above 0x3FFF
     logic [13:2]      fetch_pc;
-    logic [31:2]      decode_pc;
+    logic [13:2]      decode_pc;  // bits 31:14 of the decode address are those of the last redirect target
     logic [2:0]       count;
     logic [1:0]       read_ptr;
     logic [1:0]       write_ptr;
@@ -146,6 +146,9 @@ package keelson_core_pkg;
 
   // PIPELINE STATE, D/X TO M3/W
   typedef struct packed {
+    logic        redirect;  // X decided a redirect in the last cycle
+    logic [31:2] target;    // target of the last redirect, bits 13:2 only in the redirect cycle
+
     logic        x_valid;
     logic        x_first;
     logic [12:2] x_pc;

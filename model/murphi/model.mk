@@ -43,3 +43,4 @@ model:
 	$(call murphi_variant,pipeline,LOAD_USE_BY_STAGE,load result used before it reaches W)
 	$(call murphi_variant,pipeline,DROP_REDIRECT_CYCLE_FETCH,decoded out of order or from a stale read register)
 	$(call murphi_variant,pipeline,SOURCE_FROM_F3,register read fields are those of the head)
+	$(call murphi_variant,pipeline,KILL_WRONG_PATH,wrong-path instruction executed in X)

@@ -6,6 +6,7 @@ const
   COUNT_F3_IN_FLIGHT: true;         -- F1 counts the word in F3 as in flight
   LOAD_USE_BY_STAGE: true;          -- D holds while the load is in X, M1 or M2, not for 3 cycles
   DROP_REDIRECT_CYCLE_FETCH: true;  -- the fetch granted in the redirect cycle is stale too
+  KILL_WRONG_PATH: true;            -- the instruction issued in the decision cycle is dropped in X
   SOURCE_FROM_F3: true;             -- a word that F3 writes as the next head has its fields registered
 
 -- SIZES
@@ -39,6 +40,8 @@ type
     pc: Pc;
   end;
 
+  -- The last field is not design state: it marks an instruction that D issued
+  -- behind a taken branch in X, so that the checks can see it act.
   Instr: record
     valid: boolean;
     pc: Pc;
@@ -46,6 +49,7 @@ type
     place: Place;
     taken: boolean;
     target: Pc;
+    wrong_path: boolean;
   end;
 
   ReadReg: record
@@ -66,6 +70,9 @@ var
   buffer: array [Slot] of Word;         -- head is the instruction in D
   count: Count;
   source: Pending;                      -- register read fields, registered for the next head
+
+  redirect: boolean;                    -- X decided a redirect in the last cycle
+  redirect_target: Pc;
 
   x: Instr;
   x_new: boolean;                       -- entered X at the last edge
@@ -95,6 +102,7 @@ begin
   undefine i.place;
   undefine i.taken;
   undefine i.target;
+  undefine i.wrong_path;
 end;
 
 function bank_of(pc: Pc): Bank;
@@ -136,6 +144,7 @@ begin
   else
     undefine i.taken;
     undefine i.target;
+    undefine i.wrong_path;
   end;
 end;
 
@@ -188,6 +197,7 @@ begin
     move_pc(read_reg[b].word.pc, amount);
   endfor;
   move_pc(x.target, amount);
+  move_pc(redirect_target, amount);
 end;
 
 -- START: boot is done, the core fetches from 0
@@ -201,6 +211,8 @@ startstate "run"
   count := 0;
   source.valid := false;
   undefine source.word;
+  redirect := false;
+  undefine redirect_target;
   clear_instr(x);
   x_new := false;
   clear_instr(m1);
@@ -239,7 +251,7 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
     m1_go: boolean;
     x_go: boolean;
     d_go: boolean;
-    redirect: boolean;
+    decide: boolean;
     f1_req: boolean;
     f1_gnt: boolean;
     f3_hold: boolean;
@@ -288,12 +300,20 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
       m1_go := m1_done;
     end;
 
-    -- X: a multi-cycle operation ends when the outside says so. A taken branch
-    -- redirects in every cycle that it is in X, whether or not it leaves.
+    -- X: the instruction that entered with the registered redirect is dropped.
+    -- A multi-cycle operation ends when the outside says so. A taken branch decides
+    -- a redirect in every cycle that it is in X, whether or not it leaves, and fetch
+    -- and D act on it one cycle later.
+    if KILL_WRONG_PATH & redirect & x_new then
+      clear_instr(x);
+    end;
+    if x.valid then
+      assert !x.wrong_path "wrong-path instruction executed in X";
+    end;
     x_go := m1_go & (!x.valid | x.kind != MULDIV | x_done);
-    redirect := x.valid & x.kind = BRANCH & x.taken;
+    decide := x.valid & x.kind = BRANCH & x.taken;
 
-    -- D: the head of the instruction buffer
+    -- D: the head of the instruction buffer, issued behind a deciding branch too
     d_go := count > 0 & x_go & !redirect;
     if d_go & dep then
       if LOAD_USE_BY_STAGE then
@@ -364,7 +384,9 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
     -- instruction buffer
     if d_go then
       head := buffer[0];
-      assert head.master = FETCH & head.pc = arch_pc & !head.before_redirect "instruction decoded out of order or from a stale read register";
+      if !decide then
+        assert head.master = FETCH & head.pc = arch_pc & !head.before_redirect "instruction decoded out of order or from a stale read register";
+      end;
       for s: Slot do
         if s < DEPTH - 1 then
           buffer[s] := buffer[s + 1];
@@ -375,6 +397,7 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
       issued.valid := true;
       issued.pc := head.pc;
       issued.kind := kind;
+      issued.wrong_path := decide;
       if kind = LOAD | kind = STORE | kind = PARTIAL then
         issued.place := place;
       else
@@ -384,15 +407,19 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
         issued.taken := taken;
         if taken then
           issued.target := (head.pc + PCS - back) % PCS;
-          arch_pc := issued.target;
         else
           undefine issued.target;
-          arch_pc := (head.pc + 1) % PCS;
         end;
       else
         undefine issued.taken;
         undefine issued.target;
-        arch_pc := (head.pc + 1) % PCS;
+      end;
+      if !decide then
+        if kind = BRANCH & taken then
+          arch_pc := issued.target;
+        else
+          arch_pc := (head.pc + 1) % PCS;
+        end;
       end;
     else
       clear_instr(issued);
@@ -424,9 +451,17 @@ ruleset kind: Kind; place: Place; dep: boolean; taken: boolean; back: 1..2;
       end;
     end;
     if redirect then
-      f1_pc := x.target;
+      f1_pc := redirect_target;
     elsif f1_gnt then
       f1_pc := (f1_pc + 1) % PCS;
+    end;
+
+    -- registered redirect, taken before X moves on
+    redirect := decide;
+    if decide then
+      redirect_target := x.target;
+    else
+      undefine redirect_target;
     end;
 
     -- execute and memory stages; M2 and M3 never stall

@@ -797,7 +797,17 @@ module keelson_core_tb;
     start();
     wait_done("taken branch", 500);
     check("taken branch skips", dmem_word(20), 32'd0);
-    check("taken branch cycles", dmem_word(16), 32'd6);
+    check("taken branch cycles", dmem_word(16), 32'd7);
+
+    // a MUL behind a taken branch is dropped in X before it starts
+    timing_program_start();
+    emit(b_type(8, 0, 0, 3'b000));
+    emit(r_type(7'b0000001, 6, 5, 3'b000, 1, OP));
+    timing_program_end();
+    start();
+    wait_done("wrong-path mul", 500);
+    check("wrong-path mul result", dmem_word(20), 32'd0);
+    check("wrong-path mul cycles", dmem_word(16), 32'd7);
 
     timing_program_start();
     emit(b_type(8, 0, 0, 3'b001));
@@ -815,7 +825,7 @@ module keelson_core_tb;
     start();
     wait_done("jal", 500);
     check("jal link", dmem_word(20), 32'(4 * (asm_pc - 9)));
-    check("jal cycles", dmem_word(16), 32'd6);
+    check("jal cycles", dmem_word(16), 32'd7);
   endtask
 
   task automatic test_traps();
@@ -1172,6 +1182,85 @@ module keelson_core_tb;
     check("fence.i refetch", dmem_word(0), 32'd42);
   endtask
 
+  // The instruction behind each taken branch, jump or mret reaches X with the registered
+  // redirect and must leave no trace: no register, CSR or memory write, no load, no trap,
+  // no retirement. A branch held in X behind a byte store stays live while it waits. The
+  // one ecall that is reached traps once, to a handler that counts.
+  task automatic test_wrong_path();
+    int handler;
+    fetch_grant_percent = 100;
+    lsu_grant_percent = 100;
+    refresh_period = 0;
+    clear_memories();
+    asm_pc = 0;
+    handler = 256;
+    li(2, DMEM_BASE);
+    li(10, DMEM_BASE + 32'h100);
+    li(4, 32'(handler * 4));
+    emit(csrrw(0, MTVEC, 4));
+    li(5, 32'h1234_5678);
+    li(6, 32'd3);
+    li(8, FAULT_BASE);
+    emit(addi(7, 0, 77));
+    emit(addi(9, 0, 99));
+    emit(addi(11, 0, 111));
+    emit(sw(5, 2, 64));
+    emit(csrrs(14, MINSTRET, 0));
+    emit(b_type(8, 0, 0, 3'b000));
+    emit(csrrw(7, MSCRATCH, 5));                      // CSR and register write
+    emit(b_type(8, 0, 0, 3'b000));
+    emit(sw(5, 2, 0));                                // store
+    emit(j_type(8, 0));
+    emit(lw(9, 2, 64));                               // load
+    emit(b_type(8, 0, 0, 3'b000));
+    emit(lw(9, 8, 0));                                // load with an access fault
+    emit(j_type(8, 0));
+    emit(r_type(7'b0000001, 6, 5, 3'b000, 11, OP));  // MUL
+    emit(b_type(8, 0, 0, 3'b000));
+    emit(ECALL);
+    emit(s_type(32, 5, 2, 3'b000));
+    emit(b_type(8, 0, 0, 3'b000));                    // held in X behind the byte store
+    emit(sw(5, 2, 36));
+    li(3, 32'((asm_pc + 4) * 4));
+    emit(i_type(0, 3, 3'b000, 0, 7'b1100111));        // jalr
+    emit(sw(5, 2, 40));
+    emit(csrrs(12, MINSTRET, 0));
+    emit(r_type(7'b0100000, 14, 12, 3'b000, 12, OP));
+    emit(csrrs(1, MSCRATCH, 0));
+    emit(sw(7, 2, 8));
+    emit(sw(9, 2, 12));
+    emit(sw(11, 2, 16));
+    emit(sw(1, 2, 20));
+    emit(sw(12, 2, 24));
+    emit(ECALL);
+    finish();
+
+    asm_pc = handler;
+    emit(csrrs(1, MCAUSE, 0));
+    emit(sw(1, 10, 0));
+    emit(addi(10, 10, 4));
+    emit(csrrs(1, MEPC, 0));
+    emit(addi(1, 1, 4));
+    emit(csrrw(0, MEPC, 1));
+    emit(MRET);
+    emit(sw(5, 2, 28));                               // store behind mret
+
+    start();
+    wait_done("wrong path", 1000);
+    check("wrong-path store", dmem_word(0), 32'd0);
+    check("wrong-path csr rd", dmem_word(8), 32'd77);
+    check("wrong-path load rd", dmem_word(12), 32'd99);
+    check("wrong-path mul rd", dmem_word(16), 32'd111);
+    check("wrong-path mscratch", dmem_word(20), 32'd0);
+    check("wrong-path minstret step", dmem_word(24), 32'd12);
+    check("store behind mret", dmem_word(28), 32'd0);
+    check("byte store ahead of a held branch", dmem_word(32), 32'h0000_0078);
+    check("store behind a held branch", dmem_word(36), 32'd0);
+    check("store behind jalr", dmem_word(40), 32'd0);
+    check("first trap ecall", dmem_word(32'h100), 32'd11);
+    check("one trap only", dmem_word(32'h104), 32'd0);
+  endtask
+
   // Copy 1 looks wrong to both peers for a stretch, copy 2 is frozen for a stretch,
   // and copy 0's register-bank ports look wrong; results must not change, and after
   // enough refresh ticks all copies must hold the same state and bank.
@@ -1266,6 +1355,7 @@ module keelson_core_tb;
 
     test_interrupts();
     test_fencei();
+    test_wrong_path();
     test_imprecise();
     test_loop();
     test_counters();
