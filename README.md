@@ -34,7 +34,7 @@ records are in `runs/`.
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors that no input can show) | `signoff --only mutants`, commit 6227d65 |
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, commit 6227d65, CI |
-| Size | at most 96,000 logic cells | 95,271 (planned 32,000) | `signoff --only size`, synthesis of commit 907d213 |
+| Size | at most 96,000 logic cells | 95,456 (planned 32,000) | `signoff --only size`, synthesis of commit b586ad1 |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,576.26 um, die 3,618.00 x 2,317.14 um, 8.38 mm2) | r07 outline, CI |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -3.11 ns (TNS -5,815 ns); fast corner met | t3a (commit cae686e) |
 | Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t3a |
@@ -58,7 +58,7 @@ records are in `runs/`.
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff --only equiv,rtl` on r08's netlist after the trim |
 | DRC, LVS, every sign-off check in three modes | SIGNOFF PASS | not run on a routed design: r10's detailed routing was stopped; DRC on a test stream of r10's tree (no routing, no row fill) fails on Activ and GatPoly density, Metal1 coverage in one window, the VDD pad straps' TopVia2 and TopMetal2 (strap vias changed in 6345926, not yet checked), and NWell gaps of the unfilled rows | `make signoff`; test stream in runs/r10_first_route.rst |
 
-The size check passes with 729 cells to spare, so the next RTL change must pay for its
+The size check passes with 544 cells to spare, so the next RTL change must pay for its
 own cells.
 
 ## Open
@@ -68,10 +68,13 @@ own cells.
   copy offset, since C launches 1.0 ns after A's clock edge, and 2.2 ns to one o21ai_1
   that drives a 770 um net; the logic itself takes about 5.3 ns of the 6.9 ns left.
   Every other group (load/store status and fetch into the D/X registers, X into the CSR
-  counters) is within 0.6 ns of it. Each copy's core lies in a full-width band of about
-  2,880 by 200 um, so the next steps are copy regions that are less elongated, the
-  registered redirect, and repair that does not stall on one endpoint
-  (runs/r06_timing_driven.rst, runs/r10_first_route.rst).
+  counters) is within 0.6 ns of it. Since b586ad1 the redirect is registered, and
+  synthesis finds no path from the adder into fetch or D; no placement has run on it yet.
+  Each copy's core lies in a full-width band of about 2,880 by 200 um. Bands side by
+  side, which made the core regions squarer, were worse (t11: -3.70 ns, overflow
+  43,244), since the voter and core-to-controller nets grew longer, so the full-width
+  bands stay. Next: registered load/store status into D, and repair that does not stall
+  on one endpoint (runs/r06_timing_driven.rst, runs/t11_side_by_side.rst).
 - A 0.6 ns slew limit ahead of repair helped TNS but not WNS once legalized (t4, r07b);
   r07b read -3.56 ns and -5,217 ns against t3a's -3.11 and -5,815, so it may be dropped.
 - Clock trees: the trim meets the slow corner's offsets (r10: B - A 494 ps, C - B 531 ps)
