@@ -112,9 +112,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the detailed router clears less overflow in an hour than the global router in half
 # an hour, so the longer one is kept. The IMEM block's gaps need the real fix.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
-# Detailed routing ends after its first round, and the leftover violations go to the report
-# and to sign-off's DRC: at 12 threads r10's first round alone ran at 10% in 13 minutes.
-# The antenna repair after it, which reruns the detailed router, is left out too.
+# Detailed routing is bounded, and the leftover violations go to the report and to
+# sign-off's DRC. The end iteration counts from 0, so 1 allows two rounds: r11's first
+# round took 3 h 24 min at 12 threads and left 435,514 violations, 290,000 of them shorts
+# on Metal2 and Metal3, and its second was stopped. A routed database waits for the
+# congestion fix. The antenna repair after it, which reruns the router, is left out too.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antennas are repaired after detailed routing only. After global routing each round
