@@ -160,3 +160,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 43,244
      - \-
      - 132,028 cells, 61.7%
+   * - r11
+     - r10's global route, routing of 632dbcf and 04572d5 (RTL of 22eca88)
+     - one round of detailed routing, stopped in the second; GDS without signal wires; whole sign-off run
+     - \-
+     - \-
+     - \-
+     - 2,225
+     - 435,514 after the first round (not kept); sign-off DRC: GFil.g, TM2.b, TV2.a, TV2.b
+     - 110,350 decap cells

@@ -14,49 +14,53 @@ pads.
 
 ## Status
 
-Not signed off. The RTL is complete at full size and passes its testbench. Placement is
-timing-driven since commit cae686e, and placed timing misses the clock by about 3.1 ns
-(placement t3a), against 6.5 ns before. The back-end stages (clock tree below the hand
-cells, trim of the delay lines, repair after the tree, routing, fill, GDS with seal ring
-and fill) are written; r10 has run through global routing, and its detailed routing was
-stopped, since its first round alone would have run for over two hours, so there is no
-GDS of the routed design and no full sign-off run yet. The logic checks of the sign-off command (crossings, gate-level bench,
-equivalence, RTL match, structure, size) pass on the netlist after the trim, and a DRC
-run on a test stream of the tree found the transposed seal ring, the fill density and
-the VDD pad straps (runs/r10_first_route.rst). Figures name their run or commit; the run
-records are in `runs/`.
+Not signed off. The RTL is complete at full size and passes its testbench; since commit
+b586ad1 the redirect into fetch is registered (a taken branch costs five cycles).
+Placement is timing-driven, and placed timing misses the clock by about 3.1 ns (t3a, the
+RTL before b586ad1). The back-end stages are written through the sealed GDS, but the
+design does not yet route: r11's one round of detailed routing took 3 h 24 min at 12
+threads and left 435,514 violations, most of them shorts on Metal2 and Metal3 where the
+global route overflows (2,225). r11 therefore went on to a GDS without signal wires, and
+the whole sign-off command and the own checks ran once on it (SIGNOFF FAIL, every miss in
+`signoff/pending`). The checks that need no wires pass there: bench, gate-level bench
+on the final netlist (MBIST through the TAP included), coverage, mutants, equivalence,
+RTL match, structure, crossings, size, placement, macros, grid and goals. The timing,
+power, IR and antenna checks found nothing to extract, and routing, DRC and LVS fail on
+the missing wires, one VDD-VSS short at a pad strap and the GatPoly density
+(runs/r11_first_full_pass.rst). RTL freeze is not declared, since placed timing still
+calls for RTL changes. Figures name their run or commit; the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on the RTL | every run passes, 40 s in all | 11 of 11 runs pass, 24.6 s of run time with the binaries alternated on a busy machine; simulated time 0.8% over commit c52371d's | `signoff --only lock,design,bench`, commit d645a02, CI |
+| Testbench on the RTL | every run passes, 40 s in all | 11 of 11 runs pass (16 of 16 items); 24.6 s of run time at d645a02 with the binaries alternated on a busy machine, not measured again since | `signoff --only lock,design,bench`, CI rehearsal on commit e7bd5e8 |
 | Dependent ALU instructions | CPI at most 1.0 | 1.0 | bench `workload` |
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors that no input can show) | `signoff --only mutants`, commit 6227d65 |
-| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, commit 6227d65, CI |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (the same two survivors, which no input can show) | `signoff --only mutants`, CI rehearsal on commit e7bd5e8 |
+| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% (1,621 of 1,646 and 842 of 866) | `signoff --only coverage`, commit b586ad1, CI |
 | Size | at most 96,000 logic cells | 95,456 (planned 32,000) | `signoff --only size`, synthesis of commit b586ad1 |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,576.26 um, die 3,618.00 x 2,317.14 um, 8.38 mm2) | r07 outline, CI |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -3.11 ns (TNS -5,815 ns); fast corner met | t3a (commit cae686e) |
 | Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t3a |
 | Global-route overflow at placement | 0 | 17 | t3a |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
-| Floorplan and scan targets | pass | pass: starting utilization 51.9%, 63.8% after repair, closest copies of a flop 45.4 um | `scripts/check_floorplan.tcl` on r10's repaired tree; CI rehearsal on commit 6345926 |
-| Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r10's netlist after repair |
-| Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r10's netlist after repair (chains traced through hold repair's delay cells since 42b0d30) |
-| clk flops behind a unit clock gate | at least 90%, at most two levels | 99.8% behind a gate, 98.9% behind a unit gate, two levels at most | `scripts/check_gating` on r10's netlist after repair |
-| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_sim` on r10's netlist after repair |
+| Floorplan and scan targets | pass | pass: starting utilization 51.9%, 63.8% after repair, closest copies of a flop 45.4 um (r10); pass on r11's final database | `scripts/check_floorplan.tcl` on r10's repaired tree and r11's final database; CI rehearsal on commit e7bd5e8 |
+| Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
+| Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
+| clk flops behind a unit clock gate | at least 90%, at most two levels | 99.8% behind a gate, 98.9% behind a unit gate, two levels at most | `scripts/check_gating` on r11's final netlist |
+| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_sim` on r11's final netlist |
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
-| Idle and partial-load power | at most 15% and 40% of full load | fail: 22.5% and 40.7% of 71.3 mW (r10 after repair; placement parasitics, typical SRAM view, so an estimate); 9.3% and 31.0% of 36.4 mW on the placed netlist without a tree | `scripts/power_ratio` on r10's netlist after repair, runs/r08_power_ratio.txt for the earlier figures |
-| Static IR drop at 1.25 times full load | 2% per rail | fail: VDD 0.69%, VSS 1.28% at 71.9 mW (estimate: r10 after repair, placement parasitics, VSS fed at five points), and 5,200 supply pins of repair's cells were on no net (fixed in the flow since, not rerun) | `scripts/ir_map` with r10's workload activity |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: slow offsets 489 and 541 ps, windows 229 and 292 ps; fast offsets 174 and 210 ps, windows -103 and -164 ps; skew up to 1,007 ps (tree S, slow) | `scripts/check_clock_offsets` on r10's repaired tree (placement parasitics) |
-| Clock roots on the built tree | four roots, no cell on two trees | pass | `scripts/check_clock_roots` on r10's repaired tree |
+| Idle and partial-load power | at most 15% and 40% of full load | fail: 23.2% and 41.2% of 73.8 mW (r11's final netlist with global-route parasitics and the typical SRAM view, so an estimate); 22.5% and 40.7% of 71.3 mW on r10 after repair | `scripts/power_ratio` on r11's final netlist, runs/r08_power_ratio.txt for the earlier figures |
+| Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: slow offsets 489 and 541 ps, windows 229 and 292 ps; fast offsets 174 and 210 ps, windows -103 and -164 ps; skew up to 1,007 ps (tree S, slow) on r10; with r11's global-route parasitics 1,267 and 1,375 ps slow and tree S 3,537 ps wide (estimate, the clock nets' global routes detour round the congestion) | `scripts/check_clock_offsets` on r10's repaired tree (placement parasitics) and r11's final database |
+| Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
 | Hold after the tree | 0 | -0.51 ns slow, -0.19 ns fast, with 2,592 hold buffers (r10); -0.23 and -0.11 ns (r07b) | r10, r07b |
 | Setup after the tree | WNS no worse than -0.38 ns | -4.63 ns, TNS -9,443 ns (r10); -5.10 ns, TNS -9,177 ns (r07b) | r10, r07b |
 | Global-route overflow after the tree | 0 | 2,225 after 15 rounds, nearly all vertical through the lower IMEM row (r10); 800 on the older placement (r07a) | r10, r07a |
-| Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff --only crossings` on r08's netlist after the trim (routing not finished) |
-| Gate-level bench, synthesized and placed netlists | every run from three random starts and all ones | pass, 22 of 22, once the flash model ignored the pins before the first reset | `signoff --only gatesim` on r08's netlist after the trim |
-| Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff --only equiv,rtl` on r08's netlist after the trim |
-| DRC, LVS, every sign-off check in three modes | SIGNOFF PASS | not run on a routed design: r10's detailed routing was stopped; DRC on a test stream of r10's tree (no routing, no row fill) fails on Activ and GatPoly density, Metal1 coverage in one window, the VDD pad straps' TopVia2 and TopMetal2 (strap vias changed in 6345926, not yet checked), and NWell gaps of the unfilled rows | `make signoff`; test stream in runs/r10_first_route.rst |
+| Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
+| Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
+| Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
+| Every sign-off check, three modes and corners | SIGNOFF PASS | SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
 
 The size check passes with 544 cells to spare, so the next RTL change must pay for its
 own cells.
@@ -87,16 +91,20 @@ own cells.
   offsets in the lines needed 1,112 chain cells instead of 1,749 (t10), but tree S's line
   sits after its root buffer and drives the whole tree, so the lines did not converge;
   the trim stays as in a79ea29 (runs/r10_first_route.rst).
-- Routing (r10): global routing leaves 2,225 of overflow, nearly all vertical through
-  the gaps of the lower IMEM row and the pocket east of it, so those gaps must widen or
-  carry fewer nets. Hold after the tree is -0.51 ns slow, -0.19 ns fast, which the
-  repair after legalization of 155b9ef should take out. Antennas are repaired after
-  detailed routing only, which is bounded to two rounds for a first routed database,
-  without the antenna repair after it; at 12 to 14 threads its first round ran at 10%
-  in 13 to 15 minutes, so a full route needs a session of its own.
-- Fill density: the own Activ fill fits only outside the rows and channels, and a DRC
-  run on a test stream failed the global Activ and GatPoly densities; decap cells ahead
-  of detailed routing are the next step.
+- Routing (r10, r11): global routing leaves 2,225 of overflow, nearly all vertical
+  through the gaps of the lower IMEM row and the pocket east of it, and one round of
+  detailed routing then took 3 h 24 min and left 435,514 violations (r11). The IMEM gaps
+  must widen or carry fewer nets before a routed database is within reach of a session.
+  Hold after the tree is -0.51 ns slow, -0.19 ns fast (r10), which the repair after
+  legalization of 155b9ef should take out; it has not run yet.
+- Fill density: decap cells in the free sites ahead of detailed routing brought the
+  global Activ density over its minimum (r11), but GatPoly stays under its 15%, since the
+  own chip fill adds Activ only.
+- VDD pad straps: r11's floorplan predates 6345926 and carries a VDD-VSS short at the
+  east strap and TopVia2 and TopMetal2 errors; the new straps are not yet through DRC.
+- Sign-off's routing check counts the 61 signal pads' own TopMetal2 pin shapes as nets
+  above Metal5 (a 'tool:' row in `signoff/pending`); no signal wire of the design is
+  above Metal5.
 - Idle power misses its bar once the tree is in (r08: idle 22.6%, partial 40.7% of full
   load). The trim's chains and the ungated trunks toggle in every cycle.
 - Scan shift mode: a single scan-enable net feeds all four trees.
@@ -114,8 +122,8 @@ own cells.
 - The kit's seal ring script takes the die's height as its width; the GDS stage passes
   the two crosswise and checks the ring against the die (320c0c1). The kit's extra DRC
   rules are left out, as at a release.
-- CI takes 50 to 62 minutes on a clean clone (commits 28c1fe8 and 6345926, with routing
-  runs beside it) against its 20-minute aim.
+- CI takes 50 to 62 minutes on a clean clone (commits 28c1fe8, 6345926 and e7bd5e8,
+  with other runs beside it) against its 20-minute aim.
 - The clock offset check on r10's repaired tree finds tree S 1,007 ps wide at the slow
   corner, against 394 ps at the trim; the latest register is an SRAM echo flop of DMEM
   bank 2. The cause is not analysed (the repair's legalization moved cells by up to
