@@ -169,3 +169,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 2,225
      - 435,514 after the first round (not kept); sign-off DRC: GFil.g, TM2.b, TV2.a, TV2.b
      - 110,350 decap cells
+   * - t12
+     - b586ad1 RTL (registered redirect), flow of e7bd5e8
+     - placement
+     - -2.58
+     - -3,941
+     - -0.30 (fast -0.72)
+     - 8
+     - \-
+     - 126,925 cells, 59.4%

@@ -16,8 +16,8 @@ pads.
 
 Not signed off. The RTL is complete at full size and passes its testbench; since commit
 b586ad1 the redirect into fetch is registered (a taken branch costs five cycles).
-Placement is timing-driven, and placed timing misses the clock by about 3.1 ns (t3a, the
-RTL before b586ad1). The back-end stages are written through the sealed GDS, but the
+Placement is timing-driven, and placed timing misses the clock by 2.58 ns (t12, with
+the registered redirect), against 3.11 ns before it (t3a). The back-end stages are written through the sealed GDS, but the
 design does not yet route: r11's one round of detailed routing took 3 h 24 min at 12
 threads and left 435,514 violations, most of them shorts on Metal2 and Metal3 where the
 global route overflows (2,225). r11 therefore went on to a GDS without signal wires, and
@@ -40,9 +40,9 @@ calls for RTL changes. Figures name their run or commit; the run records are in 
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.2% (1,621 of 1,646 and 842 of 866) | `signoff --only coverage`, commit b586ad1, CI |
 | Size | at most 96,000 logic cells | 95,456 (planned 32,000) | `signoff --only size`, synthesis of commit b586ad1 |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,576.26 um, die 3,618.00 x 2,317.14 um, 8.38 mm2) | r07 outline, CI |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -3.11 ns (TNS -5,815 ns); fast corner met | t3a (commit cae686e) |
-| Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t3a |
-| Global-route overflow at placement | 0 | 17 | t3a |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.58 ns (TNS -3,941 ns); fast corner met; -3.11 ns (TNS -5,815 ns) before the registered redirect | t12 (commit e7bd5e8), t3a (cae686e) |
+| Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t12, t3a |
+| Global-route overflow at placement | 0 | 8 (t12), 17 (t3a) | t12, t3a |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 63.8% after repair, closest copies of a flop 45.4 um (r10); pass on r11's final database | `scripts/check_floorplan.tcl` on r10's repaired tree and r11's final database; CI rehearsal on commit e7bd5e8 |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
@@ -73,7 +73,9 @@ own cells.
   that drives a 770 um net; the logic itself takes about 5.3 ns of the 6.9 ns left.
   Every other group (load/store status and fetch into the D/X registers, X into the CSR
   counters) is within 0.6 ns of it. Since b586ad1 the redirect is registered, and
-  synthesis finds no path from the adder into fetch or D; no placement has run on it yet.
+  placed timing is -2.58 ns (t12); its worst group is the load/store unit's state in copy
+  C through 28 gates of the memory controller into copy A's D/X registers
+  (runs/t12_registered_redirect.rst).
   Each copy's core lies in a full-width band of about 2,880 by 200 um. Bands side by
   side, which made the core regions squarer, were worse (t11: -3.70 ns, overflow
   43,244), since the voter and core-to-controller nets grew longer, so the full-width
