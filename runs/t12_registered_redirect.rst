@@ -28,7 +28,7 @@ state in copy C into the D/X registers of copy A's pipeline (-2.47 to -2.58 ns):
 
    u_copy_c/u_memctl/u_lsu/state_o[66]    1.38  launch, copy C (1.0 ns late)
    u_copy_a/u_memctl/u_voter/...u_select  1.89  voter
-   u_copy_a/u_memctl/_07154_ .. _10253_   7.79  28 gates of XOR, AND-OR and NOR logic
+   u_copy_a/u_memctl/_06770_ .. _10253_   7.79  26 cells: 20 gates (XOR, AND-OR, NOR), 6 buffers
    u_copy_a/u_core/_17786_                9.48  into u_pipeline/state_o[19]
    slack                                 -2.58
 

@@ -74,7 +74,7 @@ own cells.
   Every other group (load/store status and fetch into the D/X registers, X into the CSR
   counters) is within 0.6 ns of it. Since b586ad1 the redirect is registered, and
   placed timing is -2.58 ns (t12); its worst group is the load/store unit's state in copy
-  C through 28 gates of the memory controller into copy A's D/X registers
+  C through 20 gates of the memory controller into copy A's D/X registers
   (runs/t12_registered_redirect.rst).
   Each copy's core lies in a full-width band of about 2,880 by 200 um. Bands side by
   side, which made the core regions squarer, were worse (t11: -3.70 ns, overflow
