@@ -312,7 +312,8 @@ Pipeline
    * - F2
      - IMEM access; read register beside each macro
    * - F3
-     - Bank multiplexer and SEC-DED into the instruction buffer (4 entries per copy)
+     - Bank multiplexer on a one-hot bank select decoded in F2, SEC-DED into the
+       instruction buffer (4 entries per copy)
    * - D
      - Decode, register bank read through voters, bypass selection for older results
    * - X
@@ -323,7 +324,7 @@ Pipeline
    * - M2
      - DMEM access; read register beside each macro
    * - M3
-     - Bank multiplexer, SEC-DED, alignment
+     - Bank multiplexer on a one-hot bank select decoded in M2, SEC-DED, alignment
    * - W
      - Register bank write
 
@@ -577,7 +578,8 @@ Timing at the slow corner, with 5% derates and 250 ps setup uncertainty:
      - three gates after the 5.5 ns access leave about 1.1 ns before wires
    * - Read register, bank multiplexer, SEC-DED, copy flop
      - S, A/B/C
-     - about 6.4 ns into A
+     - about 6.4 ns into A; the load's bank select is voted from C, so it is decoded
+       one stage earlier and held one-hot (12 bits) in M3
    * - Voted address to macro pins
      - C, S
      - about 5.5 ns

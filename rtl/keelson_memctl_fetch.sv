@@ -45,6 +45,8 @@ module keelson_memctl_fetch (
     state_d.f3_valid = voted_i.f2_valid;
     if (voted_i.f2_valid) begin
       state_d.f3_word = voted_i.f2_word;
+      state_d.f3_bank = '0;
+      state_d.f3_bank[voted_i.f2_word[2:0]] = 1'b1;
     end
   end
 
@@ -59,7 +61,14 @@ module keelson_memctl_fetch (
   assign state_o = state_q;
 
   // BANK MULTIPLEXER AND SEC-DED
-  assign bank_word = imem_rdata_i[39 * voted_i.f3_word[2:0] +: 39];
+  // The bank is decoded in F2 and held one-hot, so that the late voted select goes
+  // straight into an AND-OR of the eight read registers, as in the load/store unit.
+  always_comb begin
+    bank_word = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_word |= voted_i.f3_bank[bank] ? imem_rdata_i[39 * bank +: 39] : 39'd0;
+    end
+  end
 
   keelson_memctl_secded u_secded (
     .word_i          (bank_word),

@@ -270,6 +270,14 @@ module keelson_memctl_lsu (
     state_d.m3.size        = voted_i.m2.size;
     state_d.m3.lane        = voted_i.m2.lane;
     state_d.m3.word        = voted_i.m2.word;
+    state_d.m3.bank        = '0;
+    if (voted_i.m2.read) begin
+      if (voted_i.m2.dmem) begin
+        state_d.m3.bank[8 + voted_i.m2.word[1:0]] = 1'b1;
+      end else begin
+        state_d.m3.bank[voted_i.m2.word[2:0]] = 1'b1;
+      end
+    end
 
     // Read data of registers and the external bus
     if (xbus_access & xbus_done_i) begin
@@ -292,11 +300,12 @@ module keelson_memctl_lsu (
   assign state_o = state_q;
 
   // M3 BANK MULTIPLEXER AND SEC-DED
+  // The bank is decoded in M2 and held one-hot, so that the late voted select goes
+  // straight into an AND-OR of the twelve read registers (worst placed path of t12).
   always_comb begin
-    if (voted_i.m3.dmem) begin
-      m3_word = bank_rdata_i[312 + 39 * voted_i.m3.word[1:0] +: 39];
-    end else begin
-      m3_word = bank_rdata_i[39 * voted_i.m3.word[2:0] +: 39];
+    m3_word = '0;
+    for (int bank = 0; bank < 12; bank++) begin
+      m3_word |= voted_i.m3.bank[bank] ? bank_rdata_i[39 * bank +: 39] : 39'd0;
     end
   end
 

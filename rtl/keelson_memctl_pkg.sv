@@ -39,6 +39,7 @@ package keelson_memctl_pkg;
     logic [10:0] f2_word;
     logic        f3_valid;
     logic [10:0] f3_word;
+    logic [7:0]  f3_bank;  // one-hot IMEM bank of f3_word, decoded in F2
   } fetch_state_t;
 
   // LOAD/STORE PIPELINE
@@ -68,6 +69,7 @@ package keelson_memctl_pkg;
     logic [1:0]  size;
     logic [1:0]  lane;
     logic [10:0] word;
+    logic [11:0] bank;  // one-hot bank of the read, decoded in M2: IMEM 0 to 7, DMEM 0 to 3 above
   } m3_state_t;
 
   typedef struct packed {
