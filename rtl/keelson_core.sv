@@ -58,6 +58,7 @@ module keelson_core
   logic [3:0]  head_rs2;
   logic [2:0]  head_uses;
   logic [31:2] decode_pc;
+  logic        decode_outside;
   logic        pop;
   logic        redirect;
   logic [31:2] target;
@@ -83,6 +84,7 @@ module keelson_core
     .head_rs2_o     (head_rs2),
     .head_uses_o    (head_uses),
     .decode_pc_o    (decode_pc),
+    .decode_outside_o (decode_outside),
     .fetch_req_o    (fetch_req_o),
     .fetch_addr_o   (fetch_addr_o),
     .fetch_gnt_i    (fetch_gnt_i),
@@ -165,6 +167,7 @@ module keelson_core
     .head_rs2_i     (head_rs2),
     .head_uses_i    (head_uses),
     .decode_pc_i    (decode_pc),
+    .decode_outside_i (decode_outside),
     .pop_o          (pop),
     .redirect_o     (redirect),
     .target_o       (target),

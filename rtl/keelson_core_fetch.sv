@@ -20,6 +20,7 @@ module keelson_core_fetch
   output logic               head_valid_o,
   output logic [32:0]        head_o,
   output logic [31:2]        decode_pc_o,
+  output logic               decode_outside_o,
   output logic [3:0]         head_rs1_o,
   output logic [3:0]         head_rs2_o,
   output logic [2:0]         head_uses_o,
@@ -71,6 +72,9 @@ module keelson_core_fetch
   assign head_valid_o = (voted.count != 3'd0);
   assign head_o       = voted.buffer[voted.read_ptr];
   assign decode_pc_o  = {target_i[31:14], voted.decode_pc};
+  // The upper target bits hold from the redirect cycle to the next redirect, and D issues
+  // nothing in the redirect cycle, so the registered compare serves D from then on.
+  assign decode_outside_o = voted.fetch_outside;
   assign head_rs1_o   = voted.head_rs1;
   assign head_rs2_o   = voted.head_rs2;
   assign head_uses_o  = voted.head_uses;

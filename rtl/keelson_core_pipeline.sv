@@ -15,6 +15,7 @@ module keelson_core_pipeline
   input  logic              head_valid_i,
   input  logic [32:0]       head_i,
   input  logic [31:2]       decode_pc_i,
+  input  logic              decode_outside_i,  // decode_pc_i[31:14] is not zero, registered
   input  logic [3:0]        head_rs1_i,
   input  logic [3:0]        head_rs2_i,
   input  logic [2:0]        head_uses_i,  // {muldiv, rs2 used, rs1 used}
@@ -314,7 +315,9 @@ module keelson_core_pipeline
     .ctrl_o  (decoded)
   );
 
-  assign d_out_of_imem = (decode_pc_i[31:13] != '0);
+  // The compare of the upper bits is registered in fetch with the redirect (placed path
+  // from the voted target through an 18-bit compare into the D/X operands).
+  assign d_out_of_imem = decode_outside_i || decode_pc_i[13];
   assign d_valid       = head_valid_i || d_out_of_imem;
   assign d_pc          = {decode_pc_i, 2'b00};
   assign d_next_pc     = {decode_pc_i[31:14], decode_pc_i[13:2] + 12'd1, 2'b00};

@@ -867,6 +867,8 @@ module keelson_core_tb;
     emit(addi(11, 0, 3));
     emit(b_type(6, 0, 0, 3'b001));                    // misaligned target, not taken
     emit(b_type(6, 0, 0, 3'b000));                    // misaligned target, taken
+    li(7, 32'h0001_0000);
+    emit(i_type(0, 7, 3'b000, 1, 7'b1100111));        // jalr above the IMEM region
     emit(FENCE);
     emit(addi(11, 0, 2));
     emit(sw(11, 2, 36));
@@ -881,9 +883,12 @@ module keelson_core_tb;
     emit(sw(14, 10, 8));
     emit(sw(5, 10, 12));
     emit(addi(10, 10, 16));
-    // the fetch fault at 0x2000 returns to the link of the jalr
+    // a fetch fault past the IMEM words (mtval equal to mepc and at 0x2000 or above)
+    // returns to the link of its jalr
     emit(csrrs(14, MTVAL, 0));
-    emit(lui(12, 32'h0000_2000));
+    emit(i_type(13, 14, 3'b101, 12, OP_IMM));         // srli x12, x14, 13
+    emit(b_type(20, 0, 12, 3'b000));
+    emit(csrrs(12, MEPC, 0));
     emit(b_type(12, 12, 14, 3'b001));
     emit(csrrw(0, MEPC, 1));
     emit(MRET);
@@ -893,7 +898,7 @@ module keelson_core_tb;
     emit(MRET);
 
     start();
-    wait_done("traps", 3000);
+    wait_done("traps", 3500);
   endtask
 
   task automatic check_traps();
@@ -927,6 +932,9 @@ module keelson_core_tb;
     check("branch misaligned cause", dmem_word(base + 160), 32'd0);
     check("branch misaligned mtval", dmem_word(base + 168), dmem_word(base + 164) + 6);
     check("branch misaligned mepc", dmem_word(base + 164), dmem_word(base + 148) + 8);
+    check("far fetch fault cause", dmem_word(base + 176), 32'd1);
+    check("far fetch fault mepc", dmem_word(base + 180), 32'h0001_0000);
+    check("far fetch fault mtval", dmem_word(base + 184), 32'h0001_0000);
     check("end reached", dmem_word(36), 32'd2);
   endtask
 
