@@ -721,7 +721,10 @@ The core is RV32EM with Zicsr, machine mode only. mtvec is direct (all traps to 
 reset value 0. Traps are taken in X. An interrupt is taken on the instruction in X,
 which does not execute, so mepc holds its address; a MUL or DIV in progress is abandoned
 and runs again after mret. Interrupts are taken in the order memory pin fault, external,
-timer.
+timer. The timer's and the external interrupt lines are registered in the core, so mip
+bits 7 and 11 follow the peripherals one cycle late and such an interrupt is taken from
+the cycle after its line rises; a write to mstatus.MIE or mie acts from the next
+instruction on.
 
 .. list-table::
    :header-rows: 1

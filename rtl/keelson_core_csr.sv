@@ -63,11 +63,16 @@ module keelson_core_csr
   assign cycle_v = cycle_state_t'(voted_bits[CYCLE_W-1:0]);
 
   // INTERRUPTS
+  // The timer's and the external interrupt lines are registered here, so that the
+  // peripherals' pending logic and the wire to the core stay off the path into the
+  // pipeline's advance and D/X registers (placed paths from the GPIO state into the
+  // pipeline and the CSRs). An interrupt is taken one cycle later; mstatus.MIE and mie
+  // still act at once.
   logic [2:0] pending;
 
   assign pending    = {csr_v.mip_pin_fault && csr_v.mie_pin_fault,
-                       irq_external_i && csr_v.mie_external,
-                       irq_timer_i && csr_v.mie_timer};
+                       csr_v.mip_external && csr_v.mie_external,
+                       csr_v.mip_timer && csr_v.mie_timer};
   assign wake_o     = (pending != 3'd0);
   assign irq_o      = csr_v.mie_bit && wake_o;
   assign irq_code_o = pending[2] ? IRQ_PIN_FAULT : (pending[1] ? IRQ_EXTERNAL : IRQ_TIMER);
@@ -123,7 +128,7 @@ module keelson_core_csr
       CSR_MEPC:      csr_rdata_o = {csr_v.mepc, 2'b00};
       CSR_MCAUSE:    csr_rdata_o = {csr_v.mcause_irq, 26'd0, csr_v.mcause_code};
       CSR_MTVAL:     csr_rdata_o = csr_v.mtval;
-      CSR_MIP:       csr_rdata_o = {15'd0, csr_v.mip_pin_fault, 4'd0, irq_external_i, 3'd0, irq_timer_i, 7'd0};
+      CSR_MIP:       csr_rdata_o = {15'd0, csr_v.mip_pin_fault, 4'd0, csr_v.mip_external, 3'd0, csr_v.mip_timer, 7'd0};
       CSR_MCYCLE:    csr_rdata_o = cycle[31:0];
       CSR_MCYCLEH:   csr_rdata_o = cycle[63:32];
       CSR_MINSTRET:  csr_rdata_o = instret[31:0];
@@ -232,6 +237,9 @@ module keelson_core_csr
     if (irq_pin_fault_i) begin
       csr_d.mip_pin_fault = 1'b1;
     end
+
+    csr_d.mip_timer    = irq_timer_i;
+    csr_d.mip_external = irq_external_i;
   end
 
   always_comb begin
@@ -260,7 +268,8 @@ module keelson_core_csr
   logic cycle_en;
   logic cycle_gclk;
 
-  assign csr_en   = refresh_i || active_i || irq_pin_fault_i || csr_v.retired;
+  assign csr_en   = refresh_i || active_i || irq_pin_fault_i || csr_v.retired
+                 || (irq_timer_i != csr_v.mip_timer) || (irq_external_i != csr_v.mip_external);
   assign cycle_en = refresh_i
                  || (cycle_v.low == '1)
                  || (active_i && ((csr_index_i == CSR_MCYCLE) || (csr_index_i == CSR_MCYCLEH)));

@@ -212,6 +212,8 @@ package keelson_core_pkg;
     logic        mie_external;
     logic        mie_pin_fault;
     logic        mip_pin_fault;
+    logic        mip_timer;      // the timer's and the external interrupt lines, registered
+    logic        mip_external;
     logic [31:2] mtvec;
     logic [31:0] mscratch;
     logic [31:2] mepc;
