@@ -87,6 +87,20 @@ do-place-report:
 	cat $(FLOW_REPORTS)/place_overflow.rpt >> $(FLOW_REPORTS)/place.rpt
 	grep -q '^result: pass' $(FLOW_REPORTS)/place.rpt
 
+# A global route of the placed design at heavier layer adjustments than the report's,
+# for comparing trials at placement (outside CI). The default is the adjustment that
+# halved detailed routing time on other designs of this kit: 0.65 on Metal2, 0.5 on
+# Metal3, 0.15 above.
+PROBE_ADJUST ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+PROBE_ITERATIONS ?= 5
+
+.PHONY: congestion-probe
+congestion-probe: place
+	KEELSON_REPORTS=$(FLOW_ROOT)/$(FLOW_REPORTS) KEELSON_PROBE_ADJUST="$(PROBE_ADJUST)" \
+	  KEELSON_PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion_probe.tcl RUN_LOG_NAME_STEM=congestion_probe
+	grep -q '^result: done' $(FLOW_REPORTS)/congestion_probe.rpt
+
 # CLOCK TREE
 # The tree below the hand cells, then the trim of the delay lines and gated branches,
 # then timing repair on the trimmed tree. A missed trim target stops the flow unless
