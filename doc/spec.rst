@@ -534,9 +534,13 @@ die 3,618 x 2,279.34 um (8.25 mm2). The script that computes it runs again whene
 netlist changes.
 
 - The macros are not rotated. IMEM banks 0 to 3 form a row along the north edge with
-  their pins facing south, banks 4 to 7 a mirrored row facing north, with a 60 um channel
-  between the rows (90 um since the BIST compare moved beside the macros) for the IMEM
-  shared logic (pin voters, read registers, BIST compare).
+  their pins facing south into a 60 um channel, and banks 4 to 7 a second row below it,
+  also facing south, towards the copy bands across a 70 um strip. The channel and the
+  strip hold the IMEM shared logic of their row (pin voters, read registers, BIST
+  compare). The first floorplan mirrored the lower row to face north into a 90 um channel,
+  so every net of its pins crossed that row through its three gaps, where global routing
+  overflowed after the clock tree (r10); facing south, the IMEM block's overflow in a
+  global route at an adjustment of 0.3 fell by a third (t15 against t16).
   DMEM banks 0 to 3 form a mirrored row along the south edge, pins facing north, under a
   40 um strip for the DMEM shared logic, the BIST engine and the detector pipeline. Only
   the two BIST buses and one fail bit per bank run between the engine and the banks.

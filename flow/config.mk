@@ -61,7 +61,11 @@ export POST_PDN_TCL = $(KEELSON_FLOW)/pad_straps.tcl
 export MAKE_TRACKS = $(KEELSON_FLOW)/tracks.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.70
+# At 0.70 the placer packed each band's cells into the middle two thirds of its width and
+# left both ends empty, and a global route at an adjustment of 0.3 overflowed by 52,663
+# there (t18); at 0.55 the cells fill the bands and the overflow is 19,362 (t19), for the
+# same placed slack within the spread between placements.
+export PLACE_DENSITY = 0.55
 # Timing-driven mode pulls the long nets of the copies together: with it the worst
 # slack before repair was -6.2 ns against -14.2 ns. Routability inflation left the
 # shared cells outside the bands no room to converge (GPL-0307), so congestion is

@@ -1,7 +1,9 @@
 # MACROS
 # IMEM banks 0 to 3 along the north edge with their pins (bottom edge in the LEF)
-# facing south, banks 4 to 7 mirrored below them facing north across the channel,
-# DMEM banks 0 to 3 mirrored along the south edge facing north. No macro is rotated.
+# facing south into the channel, banks 4 to 7 below them facing south too, towards the
+# copy bands, DMEM banks 0 to 3 mirrored along the south edge facing north. No macro is
+# rotated. With the lower row facing north, every net of its pins had to cross that row
+# through its three gaps, where global routing overflowed (r10, r11).
 source $::env(KEELSON_FLOW)/plan.tcl
 
 set sites [plan_macro_sites]

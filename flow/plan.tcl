@@ -3,12 +3,12 @@
 # die's width between its corners, and about 49 um on each side of the core hold the
 # supply ring.
 set ::plan(macro_gap) 40.0          ;# between macros, in line in every row
-set ::plan(imem_channel) 90.0       ;# between the two IMEM rows, pins facing in
+set ::plan(imem_channel) 60.0       ;# between the two IMEM rows, upper row's pins facing in
 set ::plan(dmem_strip) 40.0         ;# above the DMEM row, shared logic
 set ::plan(band_strip) 30.0         ;# between copy bands: no copy cell, detectors and buffers
 set ::plan(macro_halo) 10.0         ;# placement keep-out round each macro
 set ::plan(tap_column) 120.0        ;# east edge beside the JTAG pads, outside the bands
-set ::plan(north_band_gap) 40.0     ;# between the IMEM block and the first band, shared logic
+set ::plan(north_band_gap) 70.0     ;# between the IMEM block and the first band, lower row's pins and shared logic
 set ::plan(south_band_gap) 10.0     ;# between the DMEM strip and the last band
 
 # Macro columns count from the core's west edge; the pocket beside the IMEM block's
@@ -32,7 +32,7 @@ proc plan_macro_sites {} {
   for {set column 0} {$column < 4} {incr column} {
     set x [expr {$llx + $column * ($width + $::plan(macro_gap))}]
     dict set sites imem$column [list $x [expr {$ury - $height}] R0]
-    dict set sites imem[expr {$column + 4}] [list $x [expr {$ury - 2 * $height - $::plan(imem_channel)}] MX]
+    dict set sites imem[expr {$column + 4}] [list $x [expr {$ury - 2 * $height - $::plan(imem_channel)}] R0]
     dict set sites dmem$column [list $x $lly MX]
   }
   return $sites

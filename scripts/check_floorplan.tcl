@@ -84,7 +84,7 @@ check utilization {
 
 # MACROS
 # Not rotated; IMEM 0 to 3 in a row at the north edge with pins facing south, IMEM 4
-# to 7 below them facing north, DMEM 0 to 3 at the south edge facing north; columns in
+# to 7 below them facing south too, DMEM 0 to 3 at the south edge facing north; columns in
 # line, gaps of 40 um, a 60 um IMEM channel and a 40 um DMEM strip.
 check macros {
   set faults {}
@@ -94,7 +94,7 @@ check macros {
   }
   dict for {key inst} $macros {
     set box [$inst getBBox]
-    set wanted [expr {[string match imem* $key] && [string range $key 4 end] < 4 ? "south" : "north"}]
+    set wanted [expr {[string match imem* $key] ? "south" : "north"}]
     if {[$inst getOrient] ni {R0 MX}} {
       lappend faults "$key is turned to [$inst getOrient]"
     }
