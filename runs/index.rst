@@ -178,3 +178,57 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 8
      - \-
      - 126,925 cells, 59.4%
+   * - t12 again
+     - 4e2ccd6, four threads
+     - placement
+     - -2.58
+     - -3,941
+     - -0.30 (fast -0.72)
+     - 8 (39,575 at 0.3)
+     - \-
+     - 126,925 cells, 59.4%
+   * - t15
+     - 32fbeaa RTL, flow of 4e2ccd6
+     - placement
+     - -2.18
+     - -2,741
+     - -0.31 (fast -0.73)
+     - 40 (50,811 at 0.3)
+     - \-
+     - 125,734 cells, 59.6%
+   * - t16
+     - t15 with the lower IMEM row facing south
+     - placement
+     - -2.05
+     - -2,855
+     - -0.31 (fast -0.72)
+     - 48 (53,924 at 0.3)
+     - \-
+     - 125,523 cells, 59.5%
+   * - t17
+     - cdec4a9 RTL, flow of 4e2ccd6
+     - placement
+     - -3.01
+     - -4,107
+     - -0.32 (fast -0.73)
+     - 27
+     - \-
+     - 126,413 cells, 59.4%
+   * - t18
+     - 2cfa8fb RTL, lower IMEM row facing south
+     - placement
+     - -2.74
+     - -3,528
+     - -0.31 (fast -0.73)
+     - 50 (52,663 at 0.3)
+     - \-
+     - 126,292 cells, 59.4%
+   * - t19
+     - 21edba0 (density 0.55)
+     - placement
+     - -2.87
+     - -3,933
+     - -0.33 (fast -0.73)
+     - 0 (19,362 at 0.3)
+     - \-
+     - 130,215 cells, 60.7%

@@ -15,10 +15,17 @@ pads.
 ## Status
 
 Not signed off. The RTL is complete at full size and passes its testbench; since commit
-b586ad1 the redirect into fetch is registered (a taken branch costs five cycles).
-Placement is timing-driven, and placed timing misses the clock by 2.58 ns (t12, with
-the registered redirect), against 3.11 ns before it (t3a). The back-end stages are written through the sealed GDS, but the
-design does not yet route: r11's one round of detailed routing took 3 h 24 min at 12
+b586ad1 the redirect into fetch is registered (a taken branch costs five cycles), and
+since 2cfa8fb the load and fetch bank selects are decoded a stage early and the timer
+and external interrupt lines are registered in the core (an interrupt is taken one cycle
+later). Placement is timing-driven, and placed timing misses the clock by 2.05 to 3.01 ns
+across six placements of this session (t15 to t19, runs/t15_select_and_irq.rst): the
+spread between placements of near-equal netlists is as large as the RTL changes' gains,
+and the worst groups now all lie within 0.4 ns of each other. The committed floorplan
+(21edba0, t19: -2.87 ns) faces the lower IMEM row south and places at a density of 0.55,
+which cut the overflow of a global route at an adjustment of 0.3 from 52,663 to 19,362.
+The back-end stages are written through the sealed GDS, but the design does not yet
+route: r11's one round of detailed routing took 3 h 24 min at 12
 threads and left 435,514 violations, most of them shorts on Metal2 and Metal3 where the
 global route overflows (2,225). r11 therefore went on to a GDS without signal wires, and
 the whole sign-off command and the own checks ran once on it (SIGNOFF FAIL, every miss in
@@ -38,13 +45,13 @@ calls for RTL changes. Figures name their run or commit; the run records are in 
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (the same two survivors, which no input can show) | `signoff --only mutants`, CI rehearsal on commit e7bd5e8 |
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.2% (1,621 of 1,646 and 842 of 866) | `signoff --only coverage`, commit b586ad1, CI |
-| Size | at most 96,000 logic cells | 95,456 (planned 32,000) | `signoff --only size`, synthesis of commit b586ad1 |
-| Starting utilization | 52% | 51.9% (core 2,880 x 1,576.26 um, die 3,618.00 x 2,317.14 um, 8.38 mm2) | r07 outline, CI |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.58 ns (TNS -3,941 ns); fast corner met; -3.11 ns (TNS -5,815 ns) before the registered redirect | t12 (commit e7bd5e8), t3a (cae686e) |
+| Size | at most 96,000 logic cells | 94,873 (planned 32,000) | `signoff --only size`, synthesis of the RTL of commit 2cfa8fb (t18) |
+| Starting utilization | 52% | 51.9% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of commit 2cfa8fb's netlist (t18, t19), CI |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.87 ns (TNS -3,933 ns) on the committed floorplan; fast corner met; -2.05 to -3.01 ns across this session's placements; -2.58 ns before the early selects (t12) | t19 (commit 21edba0), t15 to t18, t12 |
 | Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t12, t3a |
-| Global-route overflow at placement | 0 | 8 (t12), 17 (t3a) | t12, t3a |
+| Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05, 19,362 at 0.3 (t19); 8 and 39,575 (t12) | t19, t12 again (runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
-| Floorplan and scan targets | pass | pass: starting utilization 51.9%, 63.8% after repair, closest copies of a flop 45.4 um (r10); pass on r11's final database | `scripts/check_floorplan.tcl` on r10's repaired tree and r11's final database; CI rehearsal on commit e7bd5e8 |
+| Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
 | clk flops behind a unit clock gate | at least 90%, at most two levels | 99.8% behind a gate, 98.9% behind a unit gate, two levels at most | `scripts/check_gating` on r11's final netlist |
@@ -67,20 +74,23 @@ own cells.
 
 ## Open
 
-- Timing (t3a): the worst path runs from X results in copy C through copy A's voter, the
-  bypass, the ALU adder and the redirect into fetch (-3.11 ns). It loses 1.0 ns to the
-  copy offset, since C launches 1.0 ns after A's clock edge, and 2.2 ns to one o21ai_1
-  that drives a 770 um net; the logic itself takes about 5.3 ns of the 6.9 ns left.
-  Every other group (load/store status and fetch into the D/X registers, X into the CSR
-  counters) is within 0.6 ns of it. Since b586ad1 the redirect is registered, and
-  placed timing is -2.58 ns (t12); its worst group is the load/store unit's state in copy
-  C through 20 gates of the memory controller into copy A's D/X registers
-  (runs/t12_registered_redirect.rst).
-  Each copy's core lies in a full-width band of about 2,880 by 200 um. Bands side by
-  side, which made the core regions squarer, were worse (t11: -3.70 ns, overflow
-  43,244), since the voter and core-to-controller nets grew longer, so the full-width
-  bands stay. Next: registered load/store status into D, and repair that does not stall
-  on one endpoint (runs/r06_timing_driven.rst, runs/t11_side_by_side.rst).
+- Timing (t12 to t19): t12's worst groups were the M3 load data into W (-2.58 ns), the
+  F3 word into the instruction buffer (-2.29), X into the CSRs (-2.23), D's operand
+  selects (-2.22) and the GPIO interrupt into X's advance (-2.15). The early bank selects
+  took the load and fetch groups to about -2.1 ns (t15, t16), and the registered
+  interrupt lines took the peripherals out of the worst 3,000 endpoints (t18). The worst
+  groups now lie between -2.6 and -2.9 ns on the committed floorplan (t19): load data,
+  core fetch into D, D's operands, memory-controller fetch, X into the CSRs and the voted
+  request to the macros, each crossing from copy C, which launches 1.0 ns after copy A's
+  clock. Placements of netlists that differ by a few hundred cells came out up to 0.9 ns
+  apart, so a single placement does not resolve a change worth less than that. The load
+  path's remaining depth is the SEC-DED check and the W multiplexer that waits for the
+  uncorrectable flag; the next step proposed there is to write the uncorrected word to W
+  and replay a load whose syndrome is not zero, which keeps four cycles of load-to-use
+  for clean words (not built). Full-width bands stay, since side-by-side sets were worse
+  (t11: -3.70 ns, overflow 43,244); repair still stalls on single endpoints
+  (runs/t15_select_and_irq.rst, runs/t12_registered_redirect.rst,
+  runs/t11_side_by_side.rst).
 - A 0.6 ns slew limit ahead of repair helped TNS but not WNS once legalized (t4, r07b);
   r07b read -3.56 ns and -5,217 ns against t3a's -3.11 and -5,815, so it may be dropped.
 - Clock trees: the trim meets the slow corner's offsets (r10: B - A 494 ps, C - B 531 ps)
@@ -95,13 +105,19 @@ own cells.
   the trim stays as in a79ea29 (runs/r10_first_route.rst).
 - Routing (r10, r11): global routing leaves 2,225 of overflow, nearly all vertical
   through the gaps of the lower IMEM row and the pocket east of it, and one round of
-  detailed routing then took 3 h 24 min and left 435,514 violations (r11). The IMEM gaps
-  must widen or carry fewer nets before a routed database is within reach of a session.
+  detailed routing then took 3 h 24 min and left 435,514 violations (r11). The global
+  route of those runs used the platform's adjustment of 0.05, which leaves the detailed
+  router no spare tracks; at 0.3 the placed design of t12 overflowed by 39,575, most of
+  it in the middle of the bands, where the placer had packed the cells. Commit 21edba0
+  places at a density of 0.55 and faces the lower IMEM row south, which brought that
+  figure to 19,362 (t19); the overflow after its clock tree and hold repair, and any
+  detailed routing of it, are not measured yet. The routing step itself still adjusts by
+  0.05 (flow/route_setup.tcl).
   Hold after the tree is -0.51 ns slow, -0.19 ns fast (r10), which the repair after
   legalization of 155b9ef should take out; it has not run yet.
 - Fill density: decap cells in the free sites ahead of detailed routing brought the
-  global Activ density over its minimum (r11), but GatPoly stays under its 15%, since the
-  own chip fill adds Activ only.
+  global Activ density over its minimum (r11), but GatPoly stays under its 15%: the own
+  chip fill's GatPoly bars cover 14.7% of the area they fill, and that area is small.
 - VDD pad straps: r11's floorplan predates 6345926 and carries a VDD-VSS short at the
   east strap and TopVia2 and TopMetal2 errors; the new straps are not yet through DRC.
 - Sign-off's routing check counts the 61 signal pads' own TopMetal2 pin shapes as nets
@@ -124,8 +140,8 @@ own cells.
 - The kit's seal ring script takes the die's height as its width; the GDS stage passes
   the two crosswise and checks the ring against the die (320c0c1). The kit's extra DRC
   rules are left out, as at a release.
-- CI takes 50 to 62 minutes on a clean clone (commits 28c1fe8, 6345926 and e7bd5e8,
-  with other runs beside it) against its 20-minute aim.
+- CI takes 50 to 62 minutes on a clean clone (commits 28c1fe8, 6345926, e7bd5e8,
+  4e2ccd6 and 5407ff3, with other runs beside it) against its 20-minute aim.
 - The clock offset check on r10's repaired tree finds tree S 1,007 ps wide at the slow
   corner, against 394 ps at the trim; the latest register is an SRAM echo flop of DMEM
   bank 2. The cause is not analysed (the repair's legalization moved cells by up to
