@@ -4,8 +4,10 @@
 # change at placement against the spare capacity that detailed routing needs, where the
 # placement report's 0.05 leaves almost none. The route is not kept. Overflow is summed
 # by area of the plan from the congestion markers.
+# KEELSON_PROBE_STAGE names the database (3_place by default, 4_cts after the tree).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(KEELSON_PROBE_STAGE)] ? $::env(KEELSON_PROBE_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 source $::env(KEELSON_FLOW)/plan.tcl
 
 set reports $::env(KEELSON_REPORTS)

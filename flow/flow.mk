@@ -90,14 +90,16 @@ do-place-report:
 # A global route of the placed design at heavier layer adjustments than the report's,
 # for comparing trials at placement (outside CI). The default is the adjustment that
 # halved detailed routing time on other designs of this kit: 0.65 on Metal2, 0.5 on
-# Metal3, 0.15 above.
+# Metal3, 0.15 above. PROBE_STAGE=4_cts probes the repaired tree instead, once
+# cts-repair has run.
 PROBE_ADJUST ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 PROBE_ITERATIONS ?= 5
+PROBE_STAGE ?= 3_place
 
 .PHONY: congestion-probe
 congestion-probe: place
 	KEELSON_REPORTS=$(FLOW_ROOT)/$(FLOW_REPORTS) KEELSON_PROBE_ADJUST="$(PROBE_ADJUST)" \
-	  KEELSON_PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	  KEELSON_PROBE_ITERATIONS=$(PROBE_ITERATIONS) KEELSON_PROBE_STAGE=$(PROBE_STAGE) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion_probe.tcl RUN_LOG_NAME_STEM=congestion_probe
 	grep -q '^result: done' $(FLOW_REPORTS)/congestion_probe.rpt
 
