@@ -17,6 +17,15 @@ file delete -force $report_file
 set markers_file $reports/congestion_probe_markers.rpt
 file delete -force $markers_file
 
+# The tree's root nets carry a double-spacing rule, which the router drops one net at a
+# time with overflow left, starting all rounds again (GRT-0273): a probe of t19's tree
+# was stopped after 25 minutes of that. The routing step takes the rule off (route
+# setup), and so does the probe.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set adjustments $::env(KEELSON_PROBE_ADJUST)
 foreach {layer fraction} $adjustments {

@@ -232,3 +232,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0 (19,362 at 0.3)
      - \-
      - 130,215 cells, 60.7%
+   * - t19 tree
+     - 21edba0, cts-repair and global route
+     - clock tree, trim, repair after the tree, global route
+     - -3.87 (-5.54 at global route)
+     - -6,617 (-8,195)
+     - -0.50 (fast -0.26)
+     - 0 (29,230 at 0.3)
+     - \-
+     - 1,073 hold buffers

@@ -101,7 +101,7 @@ among the 3,000 worst endpoints any more; the rest moved with the placement, as 
         memctl fetch -> core fetch -2.79, pipeline -> csr -2.65, pipeline -> shared -2.62
 
 t17 to t19 share a core one row taller than t15 and t16 (1,580.04 against 1,576.26 um,
-from their larger netlists), and all three came out 0.5 to 0.9 ns worse than t15 and t16;
+from their larger netlists), and all three came out 0.5 to 1.0 ns worse than t15 and t16;
 whether the outline or chance decides that was not separated.
 
 The remaining depth of the M3 path is the SEC-DED check and correction, the alignment and
@@ -179,6 +179,76 @@ more than in t18, since cells now fill its strip too. The floorplan check passes
 
 .. image:: t19_congestion_probe.png
 
-Not measured yet: the overflow after the clock tree and hold repair, which was the
-figure that stopped r10 and r11 (2,225 at 0.05), and detailed routing of any of these
-placements.
+t19 after the tree
+------------------
+
+t19 went on through the tree, the trim and the repair after it (commit 21edba0's flow,
+``make cts-repair`` at eight threads with TRIM_STRICT=0, 50 minutes). The trim met the
+offsets at the slow corner (B - A 498 ps, C - B 499 ps) and the windows at the slow and
+typical corners (343 and 177 ps, 93 and 68 ps), but not the fast corner's windows (-101
+and -72 ps) nor the skew budget of 250 ps (slow: S 258, A 107, B 284, C 486 ps), as in
+r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - r10 (r07b's placement)
+     - t19
+   * - Setup WNS / TNS, slow (ns)
+     - -4.63 / -9,443
+     - -3.87 / -6,617
+   * - Hold WNS, slow / fast (ns)
+     - -0.51 / -0.19
+     - -0.50 / -0.26 (TNS -3.9 / -2.9)
+   * - Hold buffers
+     - 2,592
+     - 1,073
+
+The worst hold endpoint before repair was a sampling flop of the external bus in copy C
+(-1.65 ns during repair), whose tree arrives about 6.4 ns after the pad's clock; the
+hold repair after legalization (155b9ef) ran for the first time and found no violation
+within its margin, yet the stage's final report reads -0.50 ns at the slow corner; that
+difference and the remaining misses were not analysed.
+
+The own clock check on the repaired tree (scripts/check_clock_offsets, placement
+parasitics) fails: at the slow corner the offsets (501 and 489 ps) and windows (171 and
+163 ps) are met, but the typical window B - A is -11 ps, the fast windows -136 and -76 ps,
+and the skew at the slow corner reads S 915 ps (its latest register a read register of
+DMEM bank 2, as in r10), A 271, B 305 and C 486 ps.
+
+The routing step's global route (flow/global_route.tcl at the adjustment of 0.05, 15
+rounds, eight threads, 37 minutes with pin access) then ended with no overflow, where
+r10's tree had left 2,225 in the gaps of the lower IMEM row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after the tree
+     - r10
+     - t19
+   * - Overflow at 0.05
+     - 2,225
+     - 0
+   * - Overflow at 0.3 (probe of the repaired tree)
+     - \-
+     - 29,230 (bands 23,174, IMEM block 2,765, DMEM row 2,633)
+   * - Wirelength
+     - 18.7 m
+     - 16.6 m
+   * - Setup WNS / TNS, slow, global-route parasitics (ns)
+     - \-
+     - -5.54 / -8,195
+   * - Hold WNS (ns)
+     - \-
+     - -0.52
+   * - Antenna check after global routing
+     - 632 violations
+     - 528 nets, 567 pins (repaired after detailed routing, by the flow's setting)
+
+The first probe of the tree ran into the router's repeated rounds on the clock nets'
+spacing rule (GRT-0273) and was stopped after 25 minutes; the probe now takes the rule
+off, as the routing step does (its second run gave the row above). Detailed routing of
+t19 was not started: r11's first round took 3 h 24 min, longer than was left of the
+session, and the global route at 0.05 still leaves the detailed router few spare tracks
+where the probe at 0.3 overflows.

@@ -23,8 +23,9 @@ across six placements of this session (t15 to t19, runs/t15_select_and_irq.rst):
 spread between placements of near-equal netlists is as large as the RTL changes' gains,
 and the worst groups now all lie within 0.4 ns of each other. The committed floorplan
 (21edba0, t19: -2.87 ns) faces the lower IMEM row south and places at a density of 0.55,
-which cut the overflow of a global route at an adjustment of 0.3 from 52,663 to 19,362.
-The back-end stages are written through the sealed GDS, but the design does not yet
+which cut the overflow of a global route at an adjustment of 0.3 from 52,663 to 19,362;
+after its clock tree and repair the routing step's global route ends without overflow
+(t19, against 2,225 in r10). The back-end stages are written through the sealed GDS, but the design does not yet
 route: r11's one round of detailed routing took 3 h 24 min at 12
 threads and left 435,514 violations, most of them shorts on Metal2 and Metal3 where the
 global route overflows (2,225). r11 therefore went on to a GDS without signal wires, and
@@ -59,11 +60,11 @@ calls for RTL changes. Figures name their run or commit; the run records are in 
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
 | Idle and partial-load power | at most 15% and 40% of full load | fail: 23.2% and 41.2% of 73.8 mW (r11's final netlist with global-route parasitics and the typical SRAM view, so an estimate); 22.5% and 40.7% of 71.3 mW on r10 after repair | `scripts/power_ratio` on r11's final netlist, runs/r08_power_ratio.txt for the earlier figures |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: slow offsets 489 and 541 ps, windows 229 and 292 ps; fast offsets 174 and 210 ps, windows -103 and -164 ps; skew up to 1,007 ps (tree S, slow) on r10; with r11's global-route parasitics 1,267 and 1,375 ps slow and tree S 3,537 ps wide (estimate, the clock nets' global routes detour round the congestion) | `scripts/check_clock_offsets` on r10's repaired tree (placement parasitics) and r11's final database |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail on t19's repaired tree: slow offsets 501 and 489 ps, windows 171 and 163 ps (met); typical window B - A -11 ps, fast windows -136 and -76 ps; skew at the slow corner S 915 (latest a DMEM bank 2 read register), A 271, B 305, C 486 ps. On r10: slow offsets 489 and 541 ps, windows 229 and 292 ps; fast offsets 174 and 210 ps, windows -103 and -164 ps; skew up to 1,007 ps (tree S, slow) on r10; with r11's global-route parasitics 1,267 and 1,375 ps slow and tree S 3,537 ps wide (estimate, the clock nets' global routes detour round the congestion) | `scripts/check_clock_offsets` (placement parasitics) on t19's repaired tree (commit 21edba0) and r10's, and on r11's final database |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
-| Hold after the tree | 0 | -0.51 ns slow, -0.19 ns fast, with 2,592 hold buffers (r10); -0.23 and -0.11 ns (r07b) | r10, r07b |
-| Setup after the tree | WNS no worse than -0.38 ns | -4.63 ns, TNS -9,443 ns (r10); -5.10 ns, TNS -9,177 ns (r07b) | r10, r07b |
-| Global-route overflow after the tree | 0 | 2,225 after 15 rounds, nearly all vertical through the lower IMEM row (r10); 800 on the older placement (r07a) | r10, r07a |
+| Hold after the tree | 0 | -0.50 ns slow, -0.26 ns fast (TNS -3.9 and -2.9 ns), with 1,073 hold buffers (t19); -0.51 and -0.19 ns with 2,592 buffers (r10) | t19 (commit 21edba0), r10 |
+| Setup after the tree | WNS no worse than -0.38 ns | -3.87 ns, TNS -6,617 ns (t19); -4.63 ns, TNS -9,443 ns (r10) | t19 (commit 21edba0), r10 |
+| Global-route overflow after the tree | 0 | 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
@@ -82,7 +83,7 @@ own cells.
   groups now lie between -2.6 and -2.9 ns on the committed floorplan (t19): load data,
   core fetch into D, D's operands, memory-controller fetch, X into the CSRs and the voted
   request to the macros, each crossing from copy C, which launches 1.0 ns after copy A's
-  clock. Placements of netlists that differ by a few hundred cells came out up to 0.9 ns
+  clock. Placements of netlists that differ by a few hundred cells came out up to 1.0 ns
   apart, so a single placement does not resolve a change worth less than that. The load
   path's remaining depth is the SEC-DED check and the W multiplexer that waits for the
   uncorrectable flag; the next step proposed there is to write the uncorrected word to W
@@ -110,11 +111,13 @@ own cells.
   router no spare tracks; at 0.3 the placed design of t12 overflowed by 39,575, most of
   it in the middle of the bands, where the placer had packed the cells. Commit 21edba0
   places at a density of 0.55 and faces the lower IMEM row south, which brought that
-  figure to 19,362 (t19); the overflow after its clock tree and hold repair, and any
-  detailed routing of it, are not measured yet. The routing step itself still adjusts by
-  0.05 (flow/route_setup.tcl).
-  Hold after the tree is -0.51 ns slow, -0.19 ns fast (r10), which the repair after
-  legalization of 155b9ef should take out; it has not run yet.
+  figure to 19,362 (t19). After t19's tree and repair the routing step's global route
+  (0.05) ends without overflow, and a probe at 0.3 overflows by 29,230; detailed routing
+  of it was not started in this session. The routing step itself still adjusts by 0.05
+  (flow/route_setup.tcl).
+  Hold after the tree is -0.50 ns slow, -0.26 ns fast on t19, where the repair after
+  legalization of 155b9ef ran for the first time and found nothing within its margin;
+  the difference is not analysed.
 - Fill density: decap cells in the free sites ahead of detailed routing brought the
   global Activ density over its minimum (r11), but GatPoly stays under its 15%: the own
   chip fill's GatPoly bars cover 14.7% of the area they fill, and that area is small.
