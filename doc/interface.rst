@@ -752,7 +752,8 @@ write that clears mip bit 16 leaves it set. mtval is 0 for ecall and ebreak, the
 instruction for an illegal instruction, and the address for fetch, misaligned and access
 faults. A jump or taken branch to a misaligned target traps on itself (cause 0, mtval the
 target). fence is a no-op; fence.i continues at the next instruction after emptying the
-fetch stages. minstret counts an instruction when it leaves X.
+fetch stages. minstret counts an instruction when it leaves X. A CSR write is seen by the
+next instruction, which reaches X one cycle later than behind any other instruction.
 
 WFI waits until an enabled interrupt is pending (mip AND mie non-zero), whatever
 mstatus.MIE says. If MIE is set, the interrupt is then taken on the next instruction, so
@@ -763,10 +764,12 @@ byte or halfword store to a peripheral) is taken one cycle after the access reac
 with mepc the faulting instruction and mtval its byte address. The two younger
 instructions then in M3 and M2 have made their memory accesses if they are loads or
 stores, but write no register; the one in M1 never makes its access; the one in X is
-dropped. CSR writes, mret and minstret counts of the three younger instructions have
-already taken effect. The trap is therefore imprecise for a store, a UART data read or a
-CSR write within three instructions after a faulting access. A byte or halfword store
-onto an uncorrectable word writes nothing, raises a store access fault and is counted.
+dropped. The minstret counts of the three younger instructions have already taken
+effect, and so have the CSR writes and mret of the two in M3 and M2, while a CSR write or
+mret in M1 is dropped as its memory access is. The trap is therefore imprecise for a
+store, a UART data read or a CSR write within three instructions after a faulting access.
+A byte or halfword store onto an uncorrectable word writes nothing, raises a store access
+fault and is counted.
 
 Where requests meet
 -------------------

@@ -318,9 +318,10 @@ Pipeline
      - Decode, register bank read through voters, bypass selection for older results
    * - X
      - ALU, branch resolution, one-cycle bypass from X/M1 through the voter, MUL and DIV
-       iteration, CSR access
+       iteration, CSR read
    * - M1
-     - Data address (voted) to a DMEM or IMEM bank, the bus controller or a peripheral
+     - Data address (voted) to a DMEM or IMEM bank, the bus controller or a peripheral;
+       CSR write and the mstatus update of mret
    * - M2
      - DMEM access; read register beside each macro
    * - M3
@@ -330,9 +331,9 @@ Pipeline
 
 A dependent ALU instruction issues in the next cycle. A load's result reaches X four
 cycles after the load was in X (load-to-use of four cycles). A taken branch or jump
-costs five cycles. MUL takes 32 / ``MUL_BITS`` cycles in X (8 with the default of 4),
-DIV and REM 33. Sub-word stores to IMEM or DMEM are read-modify-write and stall M1 for
-three cycles.
+costs five cycles. A CSR write costs two cycles. MUL takes 32 / ``MUL_BITS`` cycles in
+X (8 with the default of 4), DIV and REM 33. Sub-word stores to IMEM or DMEM are
+read-modify-write and stall M1 for three cycles.
 
 A read register is valid only in the cycle after its access, since the next access to
 that bank overwrites it, so each copy holds every fetched word in its own instruction
@@ -366,6 +367,24 @@ cancels that count. The check never holds X back, so the adder and the branch co
 stay out of the trap decision, the CSR writes, the retirement count and the advance of X. D adds branch and jump offsets to the
 eleven word-address bits of the decode address only, since any instruction that D
 decodes lies in IMEM, below 0x2000.
+
+The upper decode bits (31:14) are zero while fetch is inside IMEM. After a redirect
+outside IMEM, where every word that D decodes is a fetch fault, they come from the upper
+target bits, which then hold until the next redirect. These bits load for every trap
+and for every jump, branch, mret and fence.i in X, whether it redirects or not, since no
+live branch reaches X while fetch is outside IMEM. The branch condition therefore stays off
+their enable, which it had made 2.1 ns late at t22.
+
+A CSR instruction reads its CSR in X and writes it in M1, from the value read and the
+operand (rs1 or the immediate), both registered with the instruction. D holds the next
+instruction while a CSR write is in X, so that instruction reaches X one cycle later and
+sees the write: the value, the trap vector, mepc for mret, and mstatus.MIE and mie for an
+interrupt. mret also updates mstatus from M1; the instruction behind it is dropped in X
+anyway. A trap from W drops a CSR write or mret in M1. The minstret count of an
+instruction is pending from its first cycle in M1, where a flag registered as it leaves
+X marks it, and every read adds it. No path from the advance of X, the memory grant or
+the counters' pending count reaches a CSR flop, which put 634 CSR endpoints up to 1.9 ns
+late at t22.
 
 D reads the register bank with source fields that the fetch unit registers for the next
 head of the buffer, so the read does not wait for the head multiplexer. The hazard check

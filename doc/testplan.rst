@@ -328,6 +328,10 @@ Not covered here
   memory unit test covers it.
 - Scan shift and capture (``test_mode`` = 1) are tested on the placed netlist by their own
   scripts (see below). The bench never raises ``test_mode`` (see Coverage).
+- A CSR write in M1 dropped by a trap from W, the hold of D behind a CSR write (a read,
+  the trap vector, mstatus.MIE and both counters seen by the next instruction, two cycles
+  a write) and the PC behind a branch not taken to a target below 0 are checked in the
+  core unit test (``test_csr_write`` in ``tests/unit/keelson_core_tb.sv``), not in a run.
 - A second INJECT_ARM while INJECT_BUSY cannot be sent within the 255 cycles of a freeze,
   since a frame takes about 2,100 clk cycles.
 - The store sweep in the ``ecc`` run is timed from the pads' view of the scrubber, so it

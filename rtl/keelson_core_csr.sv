@@ -14,12 +14,14 @@ module keelson_core_csr
   input  logic                       irq_external_i,
   input  logic                       irq_pin_fault_i,
 
-  input  logic                       active_i,  // an instruction in X or a fault in W may act
-  input  logic                       csr_write_i,
+  input  logic                       active_i,  // an instruction in X or M1 or a fault in W may act
   input  logic [3:0]                 csr_index_i,
-  input  logic [1:0]                 csr_op_i,
-  input  logic [31:0]                csr_operand_i,
   output logic [31:0]                csr_rdata_o,
+  input  logic                       csr_write_i,
+  input  logic [3:0]                 csr_write_index_i,
+  input  logic [1:0]                 csr_op_i,
+  input  logic [31:0]                csr_old_i,
+  input  logic [31:0]                csr_operand_i,
   input  logic                       retire_i,
   input  logic                       retire_cancel_i,
 
@@ -84,17 +86,20 @@ module keelson_core_csr
   // COUNTERS
   // Both counters carry between 16-bit segments through registered all-ones
   // flags, so no carry chain is longer than one segment. minstret takes each
-  // retirement a cycle late, to keep the late retire signal out of the counter,
-  // and reads add the pending one.
+  // retirement a cycle late, from the instruction's first cycle in M1, and reads add
+  // the pending one. A write to minstret drops it, since it is the writing instruction's
+  // own.
   logic [63:0] cycle;
   (* keep *) logic [63:0] cycle_next;  // late write enables only select it
   (* keep *) logic [63:0] instret;
+  logic write_minstret;
+  logic write_minstreth;
 
   assign cycle = {cycle_v.high, cycle_v.low};
 
   always_comb begin
     logic carry;
-    carry = csr_v.retired && !retire_cancel_i;
+    carry = retire_i && !retire_cancel_i && !write_minstret && !write_minstreth;
     for (int k = 0; k < 4; k++) begin
       instret[16 * k +: 16] = csr_v.minstret[16 * k +: 16] + {15'd0, carry};
       if (k < 3) begin
@@ -140,12 +145,13 @@ module keelson_core_csr
   end
 
   // WRITE VALUE
+  // From the value that the instruction read in X and its operand, both registered in M1.
   logic [31:0] wdata;
 
   always_comb begin
     unique case (csr_op_i)
-      2'b10:   wdata = csr_rdata_o | csr_operand_i;
-      2'b11:   wdata = csr_rdata_o & ~csr_operand_i;
+      2'b10:   wdata = csr_old_i | csr_operand_i;
+      2'b11:   wdata = csr_old_i & ~csr_operand_i;
       default: wdata = csr_operand_i;
     endcase
   end
@@ -156,8 +162,6 @@ module keelson_core_csr
   (* keep *) logic [2:0] instret_ones;
   (* keep *) logic [2:0] cycle_ones;
   (* keep *) logic [1:0] wdata_ones;
-  logic write_minstret;
-  logic write_minstreth;
   logic write_mcycle;
   logic write_mcycleh;
 
@@ -170,19 +174,18 @@ module keelson_core_csr
   assign cycle_ones[2]   = (cycle_next[47:32] == '1);
   assign wdata_ones[0]   = (wdata[15:0] == '1);
   assign wdata_ones[1]   = (wdata[31:16] == '1);
-  assign write_minstret  = csr_write_i && (csr_index_i == CSR_MINSTRET);
-  assign write_minstreth = csr_write_i && (csr_index_i == CSR_MINSTRETH);
-  assign write_mcycle    = csr_write_i && (csr_index_i == CSR_MCYCLE);
-  assign write_mcycleh   = csr_write_i && (csr_index_i == CSR_MCYCLEH);
+  assign write_minstret  = csr_write_i && (csr_write_index_i == CSR_MINSTRET);
+  assign write_minstreth = csr_write_i && (csr_write_index_i == CSR_MINSTRETH);
+  assign write_mcycle    = csr_write_i && (csr_write_index_i == CSR_MCYCLE);
+  assign write_mcycleh   = csr_write_i && (csr_write_index_i == CSR_MCYCLEH);
 
   // NEXT STATE
   always_comb begin
     csr_d = csr_v;
     csr_d.minstret = instret;
-    csr_d.retired  = retire_i;
 
     if (csr_write_i) begin
-      unique case (csr_index_i)
+      unique case (csr_write_index_i)
         CSR_MSTATUS: begin
           csr_d.mie_bit  = wdata[3];
           csr_d.mpie_bit = wdata[7];
@@ -201,14 +204,8 @@ module keelson_core_csr
         end
         CSR_MTVAL:     csr_d.mtval = wdata;
         CSR_MIP:       csr_d.mip_pin_fault = wdata[16];
-        CSR_MINSTRET: begin
-          csr_d.minstret[31:0] = wdata;
-          csr_d.retired = 1'b0;
-        end
-        CSR_MINSTRETH: begin
-          csr_d.minstret[63:32] = wdata;
-          csr_d.retired = 1'b0;
-        end
+        CSR_MINSTRET:  csr_d.minstret[31:0] = wdata;
+        CSR_MINSTRETH: csr_d.minstret[63:32] = wdata;
         default: ;
       endcase
     end
@@ -246,12 +243,12 @@ module keelson_core_csr
   always_comb begin
     cycle_d = cycle_v;
     {cycle_d.high, cycle_d.low} = cycle_next;
-    if (csr_write_i && (csr_index_i == CSR_MCYCLE)) begin
+    if (write_mcycle) begin
       cycle_d.low = wdata[CYCLE_LOW_W-1:0];
       cycle_d.high[31:CYCLE_LOW_W] = wdata[31:CYCLE_LOW_W];
       cycle_d.high[63:32] = cycle_v.high[63:32];
     end
-    if (csr_write_i && (csr_index_i == CSR_MCYCLEH)) begin
+    if (write_mcycleh) begin
       cycle_d.high[63:32] = wdata;
     end
     cycle_d.ones[0] = write_mcycle ? (wdata[15:8] == '1) : cycle_ones[0];
@@ -269,11 +266,9 @@ module keelson_core_csr
   logic cycle_en;
   logic cycle_gclk;
 
-  assign csr_en   = refresh_i || active_i || irq_pin_fault_i || csr_v.retired
+  assign csr_en   = refresh_i || active_i || irq_pin_fault_i || retire_i
                  || (irq_timer_i != csr_v.mip_timer) || (irq_external_i != csr_v.mip_external);
-  assign cycle_en = refresh_i
-                 || (cycle_v.low == '1)
-                 || (active_i && ((csr_index_i == CSR_MCYCLE) || (csr_index_i == CSR_MCYCLEH)));
+  assign cycle_en = refresh_i || (cycle_v.low == '1) || write_mcycle || write_mcycleh;
 
   keelson_clock_gate u_gate_csr (
     .clk_i     (clk_i),

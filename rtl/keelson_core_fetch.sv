@@ -71,9 +71,10 @@ module keelson_core_fetch
   assign running_o    = voted.running;
   assign head_valid_o = (voted.count != 3'd0);
   assign head_o       = voted.buffer[voted.read_ptr];
-  assign decode_pc_o  = {target_i[31:14], voted.decode_pc};
-  // The upper target bits hold from the redirect cycle to the next redirect, and D issues
-  // nothing in the redirect cycle, so the registered compare serves D from then on.
+  // Inside IMEM the upper decode bits are zero. Outside it the upper target bits hold
+  // from the redirect cycle to the next redirect, and D issues nothing in the redirect
+  // cycle, so the registered compare serves D from then on.
+  assign decode_pc_o  = {voted.fetch_outside ? target_i[31:14] : 18'd0, voted.decode_pc};
   assign decode_outside_o = voted.fetch_outside;
   assign head_rs1_o   = voted.head_rs1;
   assign head_rs2_o   = voted.head_rs2;

@@ -45,13 +45,15 @@ module keelson_core_pipeline
 
   // CSRs and traps
   output logic              csr_active_o,
-  output logic              csr_write_o,
-  output logic [3:0]        csr_index_o,
-  output logic [1:0]        csr_op_o,
-  output logic [31:0]       csr_operand_o,
+  output logic [3:0]        csr_index_o,        // read in X
   input  logic [31:0]       csr_rdata_i,
-  output logic              retire_o,
-  output logic              retire_cancel_o,  // the instruction counted last cycle traps from M1
+  output logic              csr_write_o,        // write from M1
+  output logic [3:0]        csr_write_index_o,
+  output logic [1:0]        csr_op_o,
+  output logic [31:0]       csr_old_o,          // the value read in X
+  output logic [31:0]       csr_operand_o,
+  output logic              retire_o,           // the instruction in M1 entered it this cycle and counts
+  output logic              retire_cancel_o,    // that instruction traps from M1
   output logic              trap_o,
   output logic              trap_irq_o,
   output logic [4:0]        trap_code_o,
@@ -223,9 +225,17 @@ module keelson_core_pipeline
   // before the grant. Its operands are held with it, so each of those cycles sends fetch
   // to the same target.
   logic        redirect;
+  logic        target_load;
   logic [31:2] target;
 
   assign redirect = w_trap || m1_trap || x_exception || (x_live && !x_exception && change_flow);
+
+  // The upper target bits load for every branch, taken or not, so that the branch
+  // condition stays off their enable (t22: 2.1 ns late through the adder and the
+  // comparison). Fetch reads them only after a redirect outside IMEM, and until the next
+  // redirect no live branch reaches X, since everything decoded there is a fetch fault.
+  assign target_load = w_trap || m1_trap || x_exception
+                    || (x_live && (x_ctrl.branch || x_ctrl.jal || x_ctrl.jalr || x_ctrl.fencei || x_ctrl.mret));
 
   always_comb begin
     if (w_trap || m1_trap || x_exception) begin
@@ -242,8 +252,10 @@ module keelson_core_pipeline
 
   // an instruction that traps for its target or address leaves X, but is not counted
   logic x_retire;
+  logic x_csr_write;
 
-  assign x_retire = x_advance && !x_misaligned;
+  assign x_retire    = x_advance && !x_misaligned;
+  assign x_csr_write = x_live && x_ctrl.csr && x_ctrl.csr_write;
 
   assign asleep_o = x_live && x_ctrl.wfi && !wake_i
                  && !voted.m1_valid && !voted.m2_valid && !voted.m3_valid && !voted.w_valid;
@@ -285,14 +297,20 @@ module keelson_core_pipeline
   end
 
   // CSR ACCESS AND RETIREMENT
-  assign csr_active_o  = (x_live && !asleep_o) || voted.w_err || m1_trap;
-  assign csr_write_o   = x_advance && x_ctrl.csr && x_ctrl.csr_write;
-  assign csr_index_o   = x_ctrl.csr_index;
-  assign csr_op_o      = x_ctrl.funct3[1:0];
-  assign csr_operand_o = a;
-  assign retire_o      = x_retire;
-  assign retire_cancel_o = m1_trap;
-  assign mret_o        = x_advance && x_ctrl.mret;
+  // X reads a CSR; the write goes from M1 with the value read and the operand
+  // registered, so the advance of X and the counters' pending count stay out of every
+  // CSR flop (t22: 1.9 ns late). D holds the next instruction while X holds a write, so
+  // it reaches X only after the write.
+  assign csr_active_o      = (x_live && !asleep_o) || voted.w_err || m1_trap || voted.m1_csr_write || voted.m1_mret;
+  assign csr_index_o       = x_ctrl.csr_index;
+  assign csr_write_o       = voted.m1_csr_write && !w_trap;
+  assign csr_write_index_o = voted.m1_csr_index;
+  assign csr_op_o          = voted.m1_size;
+  assign csr_old_o         = voted.m1_result;
+  assign csr_operand_o     = voted.m1_wdata;
+  assign retire_o          = voted.m1_retire;
+  assign retire_cancel_o   = m1_trap;
+  assign mret_o            = voted.m1_mret && !w_trap;
 
   // MULTIPLY AND DIVIDE
   // They take their operands from the D/X registers, never through the bypass.
@@ -415,7 +433,7 @@ module keelson_core_pipeline
   logic d_take;
   logic d_issue;
 
-  assign d_stall = (operand_stall != 2'b00) || (refresh_busy_i && source_used[0]);
+  assign d_stall = (operand_stall != 2'b00) || (refresh_busy_i && source_used[0]) || x_csr_write;
   assign d_take  = d_valid && !d_stall && x_free;
   assign d_issue = d_take && !voted.redirect;
   assign pop_o   = d_take && head_valid_i;
@@ -474,13 +492,13 @@ module keelson_core_pipeline
     state_d = voted;
 
     // redirect decision
-    // Fetch takes the upper bits of the decode address from the upper target bits, so
-    // they hold until the next redirect. In the redirect cycle they may not match the
-    // lower decode bits yet, and D issues nothing then. The lower target bits are read
-    // only in the redirect cycle.
+    // Fetch takes the upper bits of the decode address from the upper target bits while
+    // it is outside IMEM. In the redirect cycle they may not match the lower decode bits
+    // yet, and D issues nothing then. The lower target bits are read only in the
+    // redirect cycle.
     state_d.redirect     = redirect;
     state_d.target[13:2] = target[13:2];
-    if (redirect) begin
+    if (target_load) begin
       state_d.target[31:14] = target[31:14];
     end
 
@@ -511,7 +529,11 @@ module keelson_core_pipeline
     state_d.x_live = state_d.x_valid && !(state_d.redirect && state_d.x_first);
 
     // X/M1
-    // A misaligned jump or branch keeps its target in m1_wdata for mtval.
+    // A misaligned jump or branch keeps its target in m1_wdata for mtval, and a CSR
+    // instruction its operand.
+    state_d.m1_retire    = x_retire;
+    state_d.m1_csr_write = x_advance && x_ctrl.csr && x_ctrl.csr_write;
+    state_d.m1_mret      = x_advance && x_ctrl.mret;
     if (w_trap) begin
       state_d.m1_valid = 1'b0;
     end else if (!m1_hold) begin
@@ -528,7 +550,12 @@ module keelson_core_pipeline
         state_d.m1_pc       = voted.x_pc;
         state_d.m1_result   = x_result;
         state_d.m1_region   = keelson_pkg::region_of(sum);
-        state_d.m1_wdata    = x_ctrl.store ? b : jump_target;
+        state_d.m1_csr_index = x_ctrl.csr_index;
+        if (x_ctrl.store || x_ctrl.csr) begin
+          state_d.m1_wdata = x_ctrl.store ? b : a;
+        end else begin
+          state_d.m1_wdata = jump_target;
+        end
       end
     end
 

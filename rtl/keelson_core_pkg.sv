@@ -148,7 +148,7 @@ package keelson_core_pkg;
   // PIPELINE STATE, D/X TO M3/W
   typedef struct packed {
     logic        redirect;  // X decided a redirect in the last cycle
-    logic [31:2] target;    // target of the last redirect, bits 13:2 only in the redirect cycle
+    logic [31:2] target;    // bits 13:2 read in the redirect cycle only, bits 31:14 while fetch is outside IMEM
 
     logic        x_valid;
     logic        x_first;
@@ -173,7 +173,11 @@ package keelson_core_pkg;
     logic [12:2] m1_pc;
     logic [31:0] m1_result;
     keelson_pkg::region_t m1_region;  // of the load or store address
-    logic [31:0] m1_wdata;
+    logic [31:0] m1_wdata;      // store data, jump target, or CSR operand
+    logic        m1_retire;     // the instruction in M1 entered it this cycle and counts in minstret
+    logic        m1_csr_write;  // CSR writes and mret take effect from M1
+    logic        m1_mret;
+    logic [3:0]  m1_csr_index;
 
     logic        m2_valid;
     logic        m2_rd_write;
@@ -226,7 +230,6 @@ package keelson_core_pkg;
     logic [31:0] mtval;
     logic [63:0] minstret;
     logic [2:0]  minstret_ones;  // 16-bit segments 0 to 2 of minstret are all ones
-    logic        retired;        // an instruction left X last cycle, not yet in minstret
   } csr_state_t;
 
   // CYCLE COUNTER

@@ -1169,6 +1169,153 @@ module keelson_core_tb;
     check("faulting load not written", dmem_word(60), 32'd0);
   endtask
 
+  // CSR writes take effect from M1, and D holds the next instruction for one cycle, so
+  // that it already sees the write: a read, the trap vector, mstatus.MIE and the
+  // counters. A trap from W drops a write in M1 but not an older one. The upper target
+  // bits of a branch not taken must not reach D's PC.
+  task automatic test_csr_write();
+    int handler;
+    int ecall_pc;
+    int irq_pc;
+    int near_pc;
+    int far_pc;
+    fetch_grant_percent = 100;
+    lsu_grant_percent = 100;
+    refresh_period = 0;
+    clear_memories();
+    asm_pc = 0;
+    handler = 256;
+    li(2, DMEM_BASE);
+    li(10, DMEM_BASE + 32'h100);
+    li(7, FAULT_BASE);
+    li(4, 32'(handler * 4 + 128));
+    emit(csrrw(0, MTVEC, 4));
+    li(4, 32'(handler * 4));
+
+    // read after write, and the value read used at once
+    li(1, 32'h1234_5678);
+    emit(csrrw(0, MSCRATCH, 1));
+    emit(csrrs(3, MSCRATCH, 0));
+    emit(sw(3, 2, 0));
+    li(5, 32'h0000_00F0);
+    emit(csrrs(6, MSCRATCH, 5));
+    emit(addi(6, 6, 1));
+    emit(csrrs(8, MSCRATCH, 0));
+    emit(sw(6, 2, 4));
+    emit(sw(8, 2, 8));
+
+    // counters written and read at once
+    li(1, 32'd1000);
+    emit(csrrw(0, MCYCLE, 1));
+    emit(csrrs(3, MCYCLE, 0));
+    emit(csrrw(0, MINSTRET, 1));
+    emit(csrrs(6, MINSTRET, 0));
+    emit(sw(3, 2, 12));
+    emit(sw(6, 2, 16));
+
+    // a write takes two cycles
+    emit(csrrs(3, MCYCLE, 0));
+    emit(csrrw(0, MSCRATCH, 0));
+    emit(csrrs(6, MCYCLE, 0));
+    emit(r_type(7'b0100000, 3, 6, 3'b000, 6, OP));
+    emit(sw(6, 2, 20));
+
+    // the trap vector written right before ecall
+    li(13, 32'(4 * (asm_pc + 4)));
+    emit(csrrw(0, MTVEC, 4));
+    ecall_pc = 4 * asm_pc;
+    emit(ECALL);
+
+    // MIE set with the timer pending: the next instruction takes the interrupt
+    li(1, 32'h0000_0080);
+    emit(csrrw(0, MIE, 1));
+    li(13, 32'(4 * (asm_pc + 3)));
+    emit(csrrsi(0, MSTATUS, 8));
+    irq_pc = 4 * asm_pc;
+    emit(FENCE);
+    emit(csrrci(0, MSTATUS, 8));
+
+    // load faults from W: the CSR write ahead of M1 stays, the one in M1 is dropped
+    li(1, 32'h0000_0055);
+    li(13, 32'(4 * (asm_pc + 6)));
+    emit(lw(8, 7, 0));
+    emit(csrrw(0, 12'hB82, 1));
+    emit(addi(9, 0, 1));
+    emit(addi(9, 0, 2));
+    li(13, 32'(4 * (asm_pc + 7)));
+    emit(lw(8, 7, 0));
+    emit(addi(9, 0, 3));
+    emit(addi(9, 0, 4));
+    emit(csrrw(0, MSCRATCH, 1));
+    emit(addi(9, 0, 5));
+
+    // a branch not taken with a target below 0, then the PC and a link
+    near_pc = 4 * asm_pc;
+    emit(b_type(-8 - near_pc, 0, 0, 3'b001));
+    emit(32'h0000_0197);                              // auipc x3, 0
+    emit(j_type(8, 5));
+    emit(FENCE);
+    emit(sw(3, 2, 24));
+    emit(sw(5, 2, 28));
+
+    // the same branch taken: a fetch fault at its target
+    li(13, 32'(4 * (asm_pc + 3)));
+    far_pc = 4 * asm_pc;
+    emit(b_type(-8 - far_pc, 0, 0, 3'b000));
+    emit(FENCE);
+    emit(32'h0000_0197);                              // auipc x3, 0
+    emit(sw(3, 2, 32));
+    finish();
+
+    // the handler stores mcause, mepc, mscratch and minstreth, 16 bytes a trap, and
+    // returns to x13
+    asm_pc = handler;
+    emit(csrrs(14, MCAUSE, 0));
+    emit(sw(14, 10, 0));
+    emit(csrrs(14, MEPC, 0));
+    emit(sw(14, 10, 4));
+    emit(csrrs(14, MSCRATCH, 0));
+    emit(sw(14, 10, 8));
+    emit(csrrs(14, 12'hB82, 0));
+    emit(sw(14, 10, 12));
+    emit(addi(10, 10, 16));
+    emit(csrrw(0, MIE, 0));
+    emit(csrrw(0, MEPC, 13));
+    emit(MRET);
+
+    // the trap vector before the last write marks a failure
+    asm_pc = handler + 32;
+    emit(addi(14, 0, 1));
+    emit(sw(14, 2, 36));
+    finish();
+
+    irq_timer = 1'b1;
+    start();
+    wait_done("csr write", 3000);
+    irq_timer = 1'b0;
+
+    check("csr read after write", dmem_word(0), 32'h1234_5678);
+    check("csr read used at once", dmem_word(4), 32'h1234_5679);
+    check("csr set bits", dmem_word(8), 32'h1234_56F8);
+    check("mcycle read after write", dmem_word(12), 32'd1000);
+    check("minstret read after write", dmem_word(16), 32'd1000);
+    check("csr write cycles", dmem_word(20), 32'd3);
+    check("ecall behind mtvec write", dmem_word(32'h100), 32'd11);
+    check("ecall mepc", dmem_word(32'h104), 32'(ecall_pc));
+    check("old trap vector unused", dmem_word(36), 32'd0);
+    check("interrupt behind MIE write", dmem_word(32'h110), 32'h8000_0007);
+    check("interrupt on the next instruction", dmem_word(32'h114), 32'(irq_pc));
+    check("load fault 1", dmem_word(32'h120), 32'd5);
+    check("csr write ahead of M1 done", dmem_word(32'h12C), 32'h0000_0055);
+    check("load fault 2", dmem_word(32'h130), 32'd5);
+    check("csr write in M1 dropped", dmem_word(32'h138), 32'd0);
+    check("pc behind a branch not taken", dmem_word(24), 32'(near_pc + 4));
+    check("link behind a branch not taken", dmem_word(28), 32'(near_pc + 12));
+    check("far branch cause", dmem_word(32'h140), 32'd1);
+    check("far branch mepc", dmem_word(32'h144), 32'hFFFF_FFF8);
+    check("pc after a far branch", dmem_word(32), 32'(far_pc + 8));
+  endtask
+
   // Multiply and divide on the corner operands, against the reference model.
   task automatic test_muldiv_corners();
     logic [31:0] values [8];
@@ -1399,6 +1546,7 @@ module keelson_core_tb;
     test_imprecise();
     test_loop();
     test_counters();
+    test_csr_write();
     test_muldiv_corners();
 
     refresh_period = 40;
