@@ -277,3 +277,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0
      - \-
      - 129,131 cells, 60.5%
+   * - t24
+     - 3485c5f
+     - placement
+     - -2.53
+     - -2,360
+     - -0.27 (fast -0.71)
+     - 0
+     - \-
+     - 128,372 cells, 60.3%

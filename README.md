@@ -18,14 +18,18 @@ Not signed off. The RTL is complete at full size and passes its testbench; since
 b586ad1 the redirect into fetch is registered (a taken branch costs five cycles), since
 2cfa8fb the load and fetch bank selects are decoded a stage early and the timer and
 external interrupt lines are registered in the core (an interrupt is taken one cycle
-later), and since 9704e40 a misaligned jump, branch or access traps from M1, one cycle
-after it leaves X. Placement is timing-driven, and placed timing misses the clock by
+later), since 9704e40 a misaligned jump, branch or access traps from M1, one cycle
+after it leaves X, and since 3485c5f CSR writes and mret take effect from M1, with D
+holding the next instruction for one cycle behind a CSR write. Placement is timing-driven, and placed timing misses the clock by
 2.05 to 3.01 ns across the placements of t15 to t20, where near-equal netlists land up to
 1.0 ns apart (runs/t15_select_and_irq.rst, runs/t20_target_and_traps.rst). t20 (commit
 01c5e79: D's branch target in a parallel-prefix adder, the subtract select decoded in D)
 read -2.99 ns with TNS cut from -3,933 to -2,876 ns against t19; with the comparison out of
 the trap and count paths (9704e40) and the wrong-path kill registered (766b3a2), t22 reads
--2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. The committed
+-2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. With CSR writes from M1 (3485c5f),
+t24 reads -2.53 ns (TNS -2,360 ns): the CSRs left the critical range (-1.93 ns over 634
+endpoints to -0.98 ns over 30), while the pipeline, load and fetch groups placed 0.3 to
+0.5 ns worse (runs/t24_csr_writes_in_m1.rst). The committed
 floorplan (21edba0) faces the lower IMEM row south and places at a density of 0.55; after
 the clock tree the routing step's global route ends without overflow, but the design
 does not yet route in detail: t19's first round of detailed routing reached 80% after
@@ -47,11 +51,11 @@ their run or commit; the run records are in `runs/`.
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 with one proved equivalent, 19 of 20 (three survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants`, RTL of commits 01c5e79, 9704e40 (CI rehearsal) and 766b3a2 |
-| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, RTL of commit 9704e40, CI |
-| Size | at most 96,000 logic cells | 95,117 (planned 32,000) | synthesis of the RTL of commit 9704e40 (t21); 95,160 at 01c5e79 (t20) |
+| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, RTL of commits 9704e40 (CI) and 3485c5f |
+| Size | at most 96,000 logic cells | 95,426 (planned 32,000) | synthesis of the RTL of commit 3485c5f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of commit 2cfa8fb's netlist (t18, t19), CI |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.16 ns (TNS -2,549 ns), fast corner met; -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20), -2.87 ns at 21edba0 (t19) | t22 (RTL of commit 766b3a2, runs/t20_target_and_traps.rst) |
-| Hold, placed | 0 | -0.32 ns slow, -0.73 ns fast (no hold repair before the tree) | t22 |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.53 ns (TNS -2,360 ns), fast corner met; -2.16 ns at 766b3a2 (t22), -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20) | t24 (RTL of commit 3485c5f, runs/t24_csr_writes_in_m1.rst) |
+| Hold, placed | 0 | -0.27 ns slow, -0.71 ns fast (no hold repair before the tree) | t24 |
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05, 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t20, t19, t12 again (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
@@ -72,12 +76,12 @@ their run or commit; the run records are in `runs/`.
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
 | Every sign-off check, three modes and corners | SIGNOFF PASS | SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
 
-The size check passes with 544 cells to spare, so the next RTL change must pay for its
+The size check passes with 574 cells to spare, so the next RTL change must pay for its
 own cells.
 
 ## Open
 
-- Timing (t12 to t22): the worst groups of t19 were load data into W, core fetch into D,
+- Timing (t12 to t24): the worst groups of t19 were load data into W, core fetch into D,
   X into the redirect target and the CSRs, memory-controller fetch and the voted request
   to the macros, between -2.6 and -2.9 ns, each crossing from copy C, which launches
   1.0 ns after copy A's clock. t20 took core fetch into D from -2.85 to -2.14 ns with a
@@ -88,11 +92,15 @@ own cells.
   correction sit between the voted bank select and the core (the proposed next step
   writes the uncorrected word and replays on a nonzero syndrome, not built); the
   operand bypass through the adder into the redirect target; and the request paths from
-  W's trap flag to the macros and the pin echo check. Placements of netlists that differ by a few hundred cells came
+  W's trap flag to the macros and the pin echo check. 3485c5f took X into the CSRs to
+  -0.98 ns over 30 endpoints (t24), the minstret count's cancel through its ripple; the
+  carry-select form that removes it costs about 470 cells. In t24 the pipeline group
+  reads -2.38 ns, led by MUL's first cycle into ``m1_result``, the advance of X into the
+  D/X registers and the ``jalr`` target's 1.2 ns of wire to the target flops. Placements of netlists that differ by a few hundred cells came
   out up to 1.0 ns apart, so a single placement does not resolve a change worth less
   than that. Full-width bands stay, since side-by-side sets were worse (t11: -3.70 ns,
-  overflow 43,244) (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst,
-  runs/t11_side_by_side.rst).
+  overflow 43,244) (runs/t24_csr_writes_in_m1.rst, runs/t20_target_and_traps.rst,
+  runs/t15_select_and_irq.rst, runs/t11_side_by_side.rst).
 - Timing-driven global placement stopped on the shared reset net of 01c5e79's netlist
   (RSZ-2008, wire step options empty, an internal error of the tool's rebuffering). The
   shared reset nets are held from its repair and out of its timing (7b8e47b) and are
