@@ -1,8 +1,8 @@
 source $::env(KEELSON_FLOW)/plan.tcl
 
 # NETS BELOW THE HAND CELLS
-# The tree builder gets only the nets below the roots, the copy gates and the rclk
-# and tck pads, with every net behind a unit gate or a clock inverter under them.
+# The tree builder gets only the nets below the roots, the copy gates' drivers and the
+# rclk and tck pads, with every net behind a unit gate or a clock inverter under them.
 # Without the list it buffers the trunk from the clk pad to the hand cells again, and
 # with it a gated net that is left out gets no tree.
 proc output_net {inst} {
@@ -16,7 +16,7 @@ proc output_net {inst} {
 
 set ::clock_nets {}
 set queue {}
-foreach pin {u_clocks/u_root_s/X u_clocks/u_gate_a/GCLK u_clocks/u_gate_b/GCLK u_clocks/u_gate_c/GCLK
+foreach pin {u_clocks/u_root_s/X clock_drive_a/X clock_drive_b/X clock_drive_c/X
              u_pads/u_pad_rclk/p2c u_pads/u_pad_tck/p2c} {
   lappend queue [[sta::sta_to_db_pin [get_pins $pin]] getNet]
 }

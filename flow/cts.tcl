@@ -1,5 +1,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+source $::env(KEELSON_FLOW)/plan.tcl
+
+# COPY GATE DRIVERS
+# A copy gate is a single-strength cell, and driving the tree's first wire itself it
+# gave t20's trunks 1.0 ns of slew and 0.8 to 1.1 ns of delay. A strong buffer beside
+# each gate takes that wire.
+foreach copy {a b c} {
+  set gate [find_plain_inst u_clocks/u_gate_$copy]
+  set gclk [$gate findITerm GCLK]
+  set net [$gclk getNet]
+  set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] clock_drive_$copy]
+  set output [odb::dbNet_create [ord::get_db_block] clock_drive_${copy}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $output
+  lassign [$gate getLocation] x y
+  $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
+}
+global_connect
+
 source $::env(KEELSON_FLOW)/clock_nets.tcl
 
 # INVERTERS

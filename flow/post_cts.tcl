@@ -29,6 +29,41 @@ set lines [slack_lines before]
 # (the iteration cap did not bound the TNS phase), so only the worst paths are repaired.
 repair_timing_helper -setup -repair_tns 0 -max_iterations $::env(POST_CTS_SETUP_ITERATIONS)
 
+# REBUFFER CHAINS
+# Setup repair strung 49 single-strength buffers in series on one path of t23, which
+# then read -3.93 ns against -2.35 ns for the rest. Every repair buffer that drives or
+# is driven by another alone is taken out, and the worst paths are repaired once more.
+# The removal is given the cells themselves, since remove_buffers with an empty list
+# strips every buffer of the design, the clock tree too.
+proc chained_rebuffers {} {
+  set cells {}
+  foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      lappend cells [get_full_name $cell] [string map {\\ {}} [[lindex $loads 0] getName]]
+    }
+  }
+  return [get_cells -quiet [lsort -unique $cells]]
+}
+
+foreach pass {1 2} {
+  set chained [chained_rebuffers]
+  utl::info FLW 948 "[llength $chained] chained repair buffers taken out, pass $pass."
+  if {![llength $chained]} {
+    break
+  }
+  rsz::remove_buffers_cmd $chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -repair_tns 0 -max_iterations [expr {$::env(POST_CTS_SETUP_ITERATIONS) / 3}]
+}
+
 # HOLD REPAIR
 # The early-to-late paths from copy A into B and C need the offset as a minimum
 # delay, so most hold buffers land on cross-voted bits of B and C. Hold buffers may use

@@ -119,10 +119,10 @@ if {$corner ne "slow"} {
 set block [ord::get_db_block]
 # sg13g2_dlygate4sd3_1 is left to the reset glitch filters: gate-level simulation gives
 # that cell alone a delay, and anywhere else it opens races between zero-delay paths.
-set steps {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set steps {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 # The cells of a delay line in order, from its root to its gate.
 proc line_cells {line} {
-  set root [dict get {s u_clocks/u_root_s/X b u_clocks/u_root_b/X c u_clocks/u_root_c/X} $line]
+  set root [dict get {s u_clocks/u_root_s/X a u_clocks/u_root_a/X b u_clocks/u_root_b/X c u_clocks/u_root_c/X} $line]
   set cells {}
   set driver [get_pins $root]
   while {1} {
@@ -166,25 +166,22 @@ foreach master $steps {
 swap_cell [sta::sta_to_db_inst $probe] $original
 utl::info FLW 941 "Step delays at the slow corner: [dict map {master delay} $step_delay {format %.3f $delay}]"
 
-# Cells, fewest first, whose step delays add up nearest to a delay.
+# Buffers, fewest first, whose step delays add up nearest to a delay. Chains of delay
+# cells shrank to a third from the slow to the fast corner, where the trees shrink to
+# about half, and opened t20's fast-corner skew to 320 to 410 ps; buffers keep a branch
+# balanced at every corner.
 proc compose {delay} {
   global step_delay
-  lassign [dict keys $step_delay] d2 d1 b2 b1
+  lassign [lmap kind {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4} {dict get $step_delay $kind}] b2 b1 b4
   set best ""
-  for {set n2 0} {$n2 <= 12} {incr n2} {
-    foreach n1 {0 1} {
-      foreach m2 {0 1 2} {
-        foreach m1 {0 1 2} {
-          set total 0.0
-          set cells {}
-          foreach master [list $d2 $d1 $b2 $b1] count [list $n2 $n1 $m2 $m1] {
-            set total [expr {$total + $count * [dict get $step_delay $master]}]
-            lappend cells {*}[lrepeat $count $master]
-          }
-          set score [expr {abs($total - $delay) + 0.002 * [llength $cells]}]
-          if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $cells $total]
-          }
+  for {set n2 0} {$n2 <= 40} {incr n2} {
+    foreach n1 {0 1 2} {
+      foreach n4 {0 1 2} {
+        set total [expr {$n2 * $b2 + $n1 * $b1 + $n4 * $b4}]
+        set score [expr {abs($total - $delay) + 0.001 * ($n2 + $n1 + $n4)}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set cells [concat [lrepeat $n2 sg13g2_buf_2] [lrepeat $n1 sg13g2_buf_1] [lrepeat $n4 sg13g2_buf_4]]
+          set best [list $score $cells $total]
         }
       }
     }
@@ -192,7 +189,7 @@ proc compose {delay} {
   return [lrange $best 1 2]
 }
 
-# BRANCH CHAINS
+# CHAIN CELLS
 # A chain of delay cells in front of a branch pin, first placed on the pin's cell for
 # legalization to spread. Later rounds resize a chain's cells in place and add or
 # drop cells at its end, so that most cells keep their place and wires.
@@ -244,100 +241,26 @@ proc centre {pins} {
   return [expr {($earliest + $latest) / 2.0}]
 }
 
-# A branch whose registers spread over more than 100 ps is split into the branches
-# below its cell, down to single registers if need be.
-proc split_branch {branch} {
-  lassign $branch pin leaves
-  lassign [window $leaves] earliest latest
-  if {$latest - $earliest <= 0.100 || [get_property $pin is_register_clock]} {
-    return [list $branch]
-  }
-  set below [lindex [walk [output_pin [get_cells -of_objects $pin]]] 2]
-  set split {}
-  foreach sub $below {
-    lappend split {*}[split_branch $sub]
-  }
-  return [expr {[llength $split] ? $split : [list $branch]}]
-}
-
-foreach tree $trees {
-  set tree_branches($tree) [concat {*}[lmap branch $tree_branches($tree) {split_branch $branch}]]
-}
-
-# Every branch is balanced to one base, the latest branch of any tree less its
-# tree's offset, plus that offset: tree S runs with A, and B and C follow 0.5 ns and
-# 1.0 ns later. The delay lines then correct the means.
-set offsets {s 0.0 a 0.0 b 0.5 c 1.0}
-set base 0.0
-foreach tree $trees {
-  foreach branch $tree_branches($tree) {
-    set base [expr {max($base, [centre [lindex $branch 1]] - [dict get $offsets $tree])}]
-  }
-}
-set targets [dict map {tree offset} $offsets {expr {$base + $offset}}]
-
-set before [measure_trees]
-set chains {}
-for {set round 0} {$round < 5} {incr round} {
-  set changed 0
-  foreach tree $trees {
-    set index 0
-    foreach branch $tree_branches($tree) {
-      lassign $branch pin leaves
-      incr index
-      set error [expr {[dict get $targets $tree] - [centre $leaves]}]
-      if {abs($error) < 0.012} {
-        continue
-      }
-      set cells {}
-      set nominal 0.0
-      if {[dict exists $chains $tree $index]} {
-        lassign [dict get $chains $tree $index] cells nominal
-      }
-      lassign [compose [expr {$nominal + $error}]] masters total
-      set cells [set_chain $pin $cells $masters clock_trim_${tree}_${index}]
-      dict set chains $tree $index [list $cells $total]
-      incr changed
-    }
-  }
-  source $::env(KEELSON_FLOW)/fence_buffers.tcl
-  detailed_placement
-  estimate_parasitics -placement
-  utl::info FLW 942 "Branch round $round: $changed chains changed."
-  if {!$changed} {
-    break
-  }
-}
-set chain_count 0
-set chain_branches {}
-dict for {tree tree_chains} $chains {
-  dict for {index entry} $tree_chains {
-    set length [llength [lindex $entry 0]]
-    incr chain_count $length
-    if {$length} {
-      dict incr chain_branches $tree
-    }
-  }
-}
-
 # DELAY LINES
-# Lines B and C set their copies' mean arrivals 0.5 ns and 1.0 ns after copy A. A
-# line keeps its cells and sizes them, and adds or drops cells at its end. Tree S
-# gets a line of its own after its root where its mean still falls short of A's.
-# The lines are built of buffers, which shrink from the slow to the fast corner about
-# as the trees do, where delay cells shrink to a third (r07b: offsets of 171 and 191 ps
-# at the fast corner for 482 and 544 ps at the slow one).
+# Lines B and C set their copies' mean arrivals 0.5 ns and 1.0 ns after copy A, and
+# trees A and S get a line of their own after their root where they would otherwise
+# run early. A line keeps its cells and sizes them, and adds or drops cells at its end,
+# which is always a strong buffer for the wire to the copy gate. The lines are built of
+# buffers, which shrink from the slow to the fast corner about as the trees do, where
+# delay cells shrink to a third (r07b: offsets of 171 and 191 ps at the fast corner for
+# 482 and 544 ps at the slow one).
 #
-# Each round corrects the line's nominal delay, the sum of its cells' step delays, by
-# the measured error. Composing from the measured delay instead never converged: the
-# last cell's long wire to the copy gate adds the same delay in every round, and r08's
-# line C ended 600 ps long.
+# Each round corrects the line's nominal delay, the sum of its cells' step delays and
+# its end cell's measured delay, by the measured error. Composing from the measured
+# delay instead never converged: the last cell's long wire to the copy gate adds the
+# same delay in every round, and r08's line C ended 600 ps long.
 proc line_nominal {line} {
   global step_delay
   set delay 0.0
-  foreach inst [line_cells $line] {
+  set cells [line_cells $line]
+  foreach inst $cells {
     set master [get_property $inst ref_name]
-    if {[dict exists $step_delay $master]} {
+    if {[dict exists $step_delay $master] && $inst ne [lindex $cells end]} {
       set delay [expr {$delay + [dict get $step_delay $master]}]
     } else {
       set delay [expr {$delay + [cell_delay $inst]}]
@@ -346,25 +269,44 @@ proc line_nominal {line} {
   return $delay
 }
 
-# Buffers, fewest first, whose step delays add up nearest to a delay.
-proc compose_line {delay} {
+# Buffers, fewest first, ahead of the strong end cell, whose step delays add up nearest
+# to a delay. Plain buf_2 and buf_1 steps left lines up to 32 ps off their offsets, so
+# one or two larger buffers fill in between.
+proc compose_line {delay tails} {
   global step_delay
-  set b2 [dict get $step_delay sg13g2_buf_2]
-  set b1 [dict get $step_delay sg13g2_buf_1]
+  set kinds {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+  lassign [lmap kind $kinds {dict get $step_delay $kind}] b2 b1 b4 b8
   set best ""
-  for {set n2 0} {$n2 <= 24} {incr n2} {
-    foreach n1 {0 1 2} {
-      if {$n2 + $n1 == 0} {
-        continue
-      }
-      set total [expr {$n2 * $b2 + $n1 * $b1}]
-      set score [expr {abs($total - $delay) + 0.002 * ($n2 + $n1)}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score [concat [lrepeat $n2 sg13g2_buf_2] [lrepeat $n1 sg13g2_buf_1]] $total]
+  dict for {tail_kind tail} $tails {
+    for {set n2 0} {$n2 <= 24} {incr n2} {
+      foreach n1 {0 1 2} {
+        foreach n4 {0 1 2} {
+          foreach n8 {0 1 2} {
+            set total [expr {$tail + $n2 * $b2 + $n1 * $b1 + $n4 * $b4 + $n8 * $b8}]
+            set score [expr {abs($total - $delay) + 0.001 * ($n2 + $n1 + $n4 + $n8)}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+              set masters [concat [lrepeat $n2 sg13g2_buf_2] [lrepeat $n1 sg13g2_buf_1] \
+                [lrepeat $n4 sg13g2_buf_4] [lrepeat $n8 sg13g2_buf_8] $tail_kind]
+              set best [list $score $masters $total]
+            }
+          }
+        }
       }
     }
   }
   return [lrange $best 1 2]
+}
+
+# The delay of a line's end cell, and of the line beyond it.
+proc line_tail {line} {
+  return [cell_delay [lindex [line_cells $line] end]]
+}
+
+proc line_excess {line} {
+  if {![has_line $line]} {
+    return 0.0
+  }
+  return [expr {max(0.0, [line_nominal $line] - [line_tail $line])}]
 }
 
 proc set_line {line masters} {
@@ -414,16 +356,16 @@ proc set_line {line masters} {
   }
 }
 
-# Tree S has no line of its own until it needs one: then a single cell after its root.
-proc add_line_s {} {
+# Trees S and A have no line until they need one: then a single cell after the root.
+proc add_line {line} {
   set block [ord::get_db_block]
-  set root [sta::sta_to_db_inst [get_cells u_clocks/u_root_s]]
+  set root [sta::sta_to_db_inst [get_cells u_clocks/u_root_$line]]
   set root_net [[$root findITerm X] getNet]
   lassign [$root getLocation] x y
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "u_clocks\\/u_delay_s\\/u_trim_0"]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "u_clocks\\/u_delay_$line\\/u_trim_0"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block "u_clocks\\/u_delay_s\\/trim_0"]
+  set new_net [odb::dbNet_create $block "u_clocks\\/u_delay_$line\\/trim_0"]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -434,68 +376,313 @@ proc add_line_s {} {
   [$inst findITerm X] connect $new_net
 }
 
-# A line whose last cell changes can move by far more than the error it corrects: t20's
-# line B went from 11 ps off to +277 and -254 ps in turn. Each line's best measured
-# composition is kept and put back after the rounds if the last one is worse.
-set best_lines {}
-for {set round 0} {$round < 6} {incr round} {
-  set figures [measure_trees]
-  set reference [lindex [dict get $figures a] 2]
+# A branch whose registers spread over more than 100 ps is split into the branches
+# below its cell, down to single registers if need be. The split branch stays in the
+# list as a hoist, which carries the delay that all branches below it share: t20's
+# chains for IMEM bank 7's echo registers stood below their clock gate, whose enable
+# then had to arrive 3.5 ns before the registers' clock (-5.16 ns after the tree).
+# Entries are {pin leaves kind depth}, each hoist ahead of the branches below it.
+proc split_branch {branch depth} {
+  lassign $branch pin leaves
+  lassign [window $leaves] earliest latest
+  if {$latest - $earliest <= 0.100 || [get_property $pin is_register_clock]} {
+    return [list [list $pin $leaves branch $depth]]
+  }
+  set below [lindex [walk [output_pin [get_cells -of_objects $pin]]] 2]
+  set split {}
+  foreach sub $below {
+    lappend split {*}[split_branch $sub [expr {$depth + 1}]]
+  }
+  if {![llength $split]} {
+    return [list [list $pin $leaves branch $depth]]
+  }
+  return [concat [list [list $pin $leaves hoist $depth]] $split]
+}
+
+foreach tree $trees {
+  set tree_branches($tree) [concat {*}[lmap branch $tree_branches($tree) {split_branch $branch 0}]]
+}
+
+# The latest centre among the plain branches from an entry to the end of its subtree.
+proc latest_below {entries first} {
+  set depth [lindex $entries $first 3]
+  set latest -1.0
+  for {set index $first} {$index < [llength $entries]} {incr index} {
+    lassign [lindex $entries $index] pin leaves kind entry_depth
+    if {$index > $first && $entry_depth <= $depth} {
+      break
+    }
+    if {$kind eq "branch"} {
+      set latest [expr {max($latest, [centre $leaves])}]
+    }
+  }
+  return $latest
+}
+
+set before [measure_trees]
+
+# FIXED TREE
+# Each round's legalization of the new chain cells moved the tree's own buffers too,
+# so branches drifted between rounds and never settled. The tree's cells stay put.
+set tree_cells 0
+foreach tree $trees {
+  foreach entry $tree_branches($tree) {
+    set cell [sta::sta_to_db_inst [get_cells -of_objects [lindex $entry 0]]]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[$cell getMaster] getName]] && [$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus FIRM
+      incr tree_cells
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr tree_cells
+  }
+}
+utl::info FLW 947 "$tree_cells clock tree cells fixed in place for the trim."
+
+# SHORTEST LINES
+# The lines come from the netlist at their last trimmed length, which set t20's base
+# by line C and put 1.1 ns of chains into every tree. Each line starts from a single
+# strong cell, which also drives the long wire to its copy gate.
+set offsets {s 0.0 a 0.0 b 0.5 c 1.0}
+foreach line {b c} {
+  set_line $line {sg13g2_buf_8}
+}
+estimate_parasitics -placement
+
+# BRANCH CHAINS
+# Each tree's branches are balanced to its own latest branch, and the lines set the
+# offsets between the trees afterwards. Hoists are sized first, level by level, so
+# that the branches below them see their delay.
+set targets {}
+set depths 0
+foreach tree $trees {
+  set latest 0.0
+  foreach entry $tree_branches($tree) {
+    lassign $entry pin leaves kind depth
+    set depths [expr {max($depths, $depth + 1)}]
+    if {$kind eq "branch"} {
+      set latest [expr {max($latest, [centre $leaves])}]
+    }
+  }
+  dict set targets $tree $latest
+}
+
+# The hoists above each entry, from the entries' order and depths.
+foreach tree $trees {
+  set stack {}
+  set ancestors($tree) {}
+  set index 0
+  foreach entry $tree_branches($tree) {
+    lassign $entry pin leaves kind depth
+    set stack [lrange $stack 0 [expr {$depth - 1}]]
+    lappend ancestors($tree) $stack
+    if {$kind eq "hoist"} {
+      lappend stack $index
+    }
+    incr index
+  }
+}
+
+# A branch without a chain of its own or above it cannot come earlier, so a tree's
+# target follows its latest such branch: t23's pipeline registers of copy A ended
+# 200 ps after the target, and the rest of the tree stayed short of them.
+proc chained {tree index} {
+  global chains
+  return [expr {[dict exists $chains $tree $index] && [llength [lindex [dict get $chains $tree $index] 0]]}]
+}
+
+proc raise_targets {} {
+  global trees tree_branches ancestors targets
+  foreach tree $trees {
+    set index 0
+    foreach entry $tree_branches($tree) ancestry $ancestors($tree) {
+      lassign $entry pin leaves kind
+      if {$kind eq "branch" && ![chained $tree $index]} {
+        set free 1
+        foreach above $ancestry {
+          if {[chained $tree $above]} {
+            set free 0
+          }
+        }
+        if {$free} {
+          dict set targets $tree [expr {max([dict get $targets $tree], [centre $leaves])}]
+        }
+      }
+      incr index
+    }
+  }
+}
+
+set chains {}
+for {set round 0} {$round < 5} {incr round} {
   set changed 0
-  set errors {}
-  foreach line {s b c} {
-    set error [expr {$reference + [dict get $offsets $line] - [lindex [dict get $figures $line] 2]}]
-    lappend errors "[string toupper $line] [format %.0f [expr {$error * 1000}]] ps"
-    if {[has_line $line] && (![dict exists $best_lines $line] || abs($error) < [lindex [dict get $best_lines $line] 0])} {
-      dict set best_lines $line [list [expr {abs($error)}] [lmap cell [line_cells $line] {get_property $cell ref_name}]]
+  raise_targets
+  for {set level 0} {$level < $depths} {incr level} {
+    set level_changed 0
+    foreach tree $trees {
+      set entries $tree_branches($tree)
+      for {set index 0} {$index < [llength $entries]} {incr index} {
+        lassign [lindex $entries $index] pin leaves kind depth
+        if {$depth != $level} {
+          continue
+        }
+        if {$kind eq "hoist"} {
+          set error [expr {[dict get $targets $tree] - [latest_below $entries $index]}]
+        } else {
+          set error [expr {[dict get $targets $tree] - [centre $leaves]}]
+        }
+        if {abs($error) < 0.012} {
+          continue
+        }
+        set cells {}
+        set nominal 0.0
+        if {[dict exists $chains $tree $index]} {
+          lassign [dict get $chains $tree $index] cells nominal
+        }
+        if {$nominal + $error < 0.012 && ![llength $cells]} {
+          continue
+        }
+        # A chain delays by more than its steps add up to, since its first cell takes the
+        # slew of a tree leaf: t25's two cells in front of copy A's pipeline gate added
+        # 0.42 ns for 0.22 ns of steps, and the branch swung between that chain and none
+        # in every round. The correction is scaled by the chain's measured ratio.
+        set scale 1.0
+        if {[llength $cells]} {
+          set input [get_pins [[lindex $cells 0] getName]/A]
+          set measured [expr {[arrival $pin] - [arrival $input]}]
+          set scale [expr {min(3.0, max(0.5, $measured / max($nominal, 0.05)))}]
+        }
+        lassign [compose [expr {$nominal + $error / $scale}]] masters total
+        set cells [set_chain $pin $cells $masters clock_trim_${tree}_${index}]
+        dict set chains $tree $index [list $cells $total]
+        incr level_changed
+      }
     }
-    if {abs($error) < 0.008 || ($line eq "s" && $error < 0.0 && ![has_line s])} {
-      continue
-    }
-    if {![has_line $line]} {
-      add_line_s
+    if {$level_changed} {
       estimate_parasitics -placement
     }
-    lassign [compose_line [expr {[line_nominal $line] + $error}]] masters
-    set_line $line $masters
-    incr changed
+    incr changed $level_changed
   }
+  source $::env(KEELSON_FLOW)/fence_buffers.tcl
+  detailed_placement
   estimate_parasitics -placement
-  utl::info FLW 943 "Line round $round: $changed lines changed, errors [join $errors { }]."
+  utl::info FLW 942 "Branch round $round: $changed chains changed."
   if {!$changed} {
     break
   }
 }
-
-# BEST LINES
-set figures [measure_trees]
-set reference [lindex [dict get $figures a] 2]
-foreach line {s b c} {
-  if {![has_line $line] || ![dict exists $best_lines $line]} {
-    continue
-  }
-  set error [expr {$reference + [dict get $offsets $line] - [lindex [dict get $figures $line] 2]}]
-  lassign [dict get $best_lines $line] best_error masters
-  if {$best_error < abs($error)} {
-    set_line $line $masters
-    utl::info FLW 946 "Line [string toupper $line] set back to its best round: [format %.0f [expr {$best_error * 1000}]] ps off, against [format %.0f [expr {$error * 1000}]] ps."
-  }
-}
-estimate_parasitics -placement
-
-# LEGALIZATION
-# The new cells join the band or bank region they stand in, and every cell gets its
-# supply pins before the lines are marked again.
-global_connect
-foreach line {s b c} {
-  if {[has_line $line]} {
-    foreach cell [line_cells $line] {
-      [sta::sta_to_db_inst $cell] setDoNotTouch 1
+set chain_count 0
+set chain_branches {}
+dict for {tree tree_chains} $chains {
+  dict for {index entry} $tree_chains {
+    set length [llength [lindex $entry 0]]
+    incr chain_count $length
+    if {$length} {
+      dict incr chain_branches $tree
     }
   }
 }
-source $::env(KEELSON_FLOW)/fence_buffers.tcl
-detailed_placement
+
+# Every tree is set to one reference, copy A's earliest feasible mean: no line may
+# become shorter than its end cell. A line whose last cell changes can move by far more
+# than the error it corrects (t20's line B went from 11 ps off to +277 and -254 ps in
+# turn), so each line's best measured composition is kept and put back after the
+# rounds if the last one is worse.
+proc line_errors {figures} {
+  global offsets
+  set reference -1e9
+  foreach line {s a b c} {
+    set mean [lindex [dict get $figures $line] 2]
+    set reference [expr {max($reference, $mean - [line_excess $line] - [dict get $offsets $line])}]
+  }
+  return [dict map {line offset} $offsets {
+    expr {$reference + $offset - [lindex [dict get $figures $line] 2]}
+  }]
+}
+
+# The end cell's delay for each size it can take, measured in place.
+proc tail_delays {line} {
+  set inst [sta::sta_to_db_inst [lindex [line_cells $line] end]]
+  set original [[$inst getMaster] getName]
+  set delays {}
+  foreach kind {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    swap_cell $inst $kind
+    dict set delays $kind [line_tail $line]
+  }
+  swap_cell $inst $original
+  return $delays
+}
+
+# Rounds of line changes, the best composition of each line put back, and the new
+# cells legalized. A second pass corrects what legalization moved (t23: the means
+# ended 22 and 42 ps off after it).
+proc trim_lines {pass rounds} {
+  global best_lines
+  set best_lines {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set line_error [line_errors [measure_trees]]
+    set changed 0
+    set errors {}
+    foreach line {s a b c} {
+      set error [dict get $line_error $line]
+      lappend errors "[string toupper $line] [format %.0f [expr {$error * 1000}]] ps"
+      if {[has_line $line] && (![dict exists $best_lines $line] || abs($error) < [lindex [dict get $best_lines $line] 0])} {
+        dict set best_lines $line [list [expr {abs($error)}] [lmap cell [line_cells $line] {get_property $cell ref_name}]]
+      }
+      if {abs($error) < 0.008 || (![has_line $line] && $error < 0.0)} {
+        continue
+      }
+      incr changed
+      # A new line is measured in the next round, since its end cell moves the mean too.
+      if {![has_line $line]} {
+        add_line $line
+        continue
+      }
+      set tails [tail_delays $line]
+      set nominal [line_nominal $line]
+      lassign [compose_line [expr {$nominal + $error}] $tails] masters
+      set_line $line $masters
+    }
+    estimate_parasitics -placement
+    utl::info FLW 943 "Line pass $pass round $round: $changed lines changed, errors [join $errors { }]."
+    if {!$changed} {
+      break
+    }
+  }
+
+  set line_error [line_errors [measure_trees]]
+  foreach line {s a b c} {
+    if {![has_line $line] || ![dict exists $best_lines $line]} {
+      continue
+    }
+    set error [dict get $line_error $line]
+    lassign [dict get $best_lines $line] best_error masters
+    if {$best_error < abs($error)} {
+      set_line $line $masters
+      utl::info FLW 946 "Line [string toupper $line] set back to its best round: [format %.0f [expr {$best_error * 1000}]] ps off, against [format %.0f [expr {$error * 1000}]] ps."
+    }
+  }
+
+  # The new cells join the band or bank region they stand in, and every cell gets its
+  # supply pins before the lines are marked again.
+  global_connect
+  foreach line {s a b c} {
+    if {[has_line $line]} {
+      foreach cell [line_cells $line] {
+        [sta::sta_to_db_inst $cell] setDoNotTouch 1
+      }
+    }
+  }
+  source $::env(KEELSON_FLOW)/fence_buffers.tcl
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+trim_lines 1 6
+trim_lines 2 3
 
 # FIXED CHAINS AND LINES
 # The legalization after timing repair moved t19's chain cells by up to 140 um, which
@@ -508,7 +695,7 @@ dict for {tree tree_chains} $chains {
     }
   }
 }
-foreach line {s b c} {
+foreach line {s a b c} {
   if {[has_line $line]} {
     foreach cell [line_cells $line] {
       [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
@@ -576,7 +763,7 @@ foreach tree $trees {
   lappend lines [format "%-6s %-4s %6d %8.3f %8.3f %8.3f %6.3f" slow [string toupper $tree] $count $earliest $latest $mean [expr {$latest - $earliest}]]
 }
 lappend lines "" "Delay lines:"
-foreach line {s b c} {
+foreach line {s a b c} {
   if {[has_line $line]} {
     lappend lines "  [string toupper $line]: [lmap cell [line_cells $line] {string map {sg13g2_ {}} [get_property $cell ref_name]}]"
   }
