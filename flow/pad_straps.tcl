@@ -44,51 +44,42 @@ foreach side {south north west east} {
     error "found no VDD ring on the $side side"
   }
 }
-# The strap's via is the one where a core stripe crosses the east or west ring, as wide
-# as the ring. The corner's wider via stuck out of the ring and overlapped the stripes'
-# vias (TV2.a, TV2.b and TM2.b on a test stream).
+# The strap's vias are those where a core stripe or a pad joint crosses the east or
+# west ring, as wide as the ring. The corner's wider via stuck out of the ring and
+# overlapped the stripes' vias (TV2.a, TV2.b and TM2.b on a test stream), and a single
+# via height left the east strap of t22 with no via of its own, so the tallest via
+# that fits goes first and shorter ones fill the rest of each free stretch.
 set ring_width [expr {[lindex [dict get $ring east] 3] - [lindex [dict get $ring east] 1]}]
-set strap_via ""
+set strap_vias {}
 foreach entry $ring_vias {
-  if {[lindex $entry 1] == $ring_width && ($strap_via eq "" || [lindex $entry 2] > [lindex $strap_via 2])} {
-    set strap_via $entry
+  lassign $entry via dx dy
+  if {$dx == $ring_width && [lsearch -exact -index 0 $strap_vias $via] < 0} {
+    lappend strap_vias [list $via $dy]
   }
 }
-if {$strap_via eq ""} {
+if {![llength $strap_vias]} {
   error "found no TopMetal1 to TopMetal2 via as wide as the VDD ring"
 }
-lassign $strap_via via via_dx via_dy
-
-# True if a via box at x, y would come within the TopVia2 spacing of a ring via.
-proc near_ring_via {x y dx dy} {
-  set gap [ord::microns_to_dbu 1.1]
-  foreach entry $::ring_vias {
-    lassign $entry other odx ody x1 y1 x2 y2
-    if {$x + $dx / 2 + $gap > $x1 && $x - $dx / 2 - $gap < $x2 && $y + $dy / 2 + $gap > $y1 && $y - $dy / 2 - $gap < $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-set ::ring_vias $ring_vias
+set strap_vias [lsort -integer -decreasing -index 1 $strap_vias]
+set ring_via_boxes [lmap entry $ring_vias {lrange $entry 3 6}]
+set via_gap [ord::microns_to_dbu 1.1]
 
 # VSS shapes on TopMetal2 that a strap must keep clear of, 3 um apart.
-set ::vss_boxes {}
+set vss_boxes {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach wire [$swire getWires] {
     if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-      lappend ::vss_boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      lappend vss_boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     }
   }
 }
-set ::clearance [ord::microns_to_dbu 3.0]
+set clearance [ord::microns_to_dbu 3.0]
 
-# The parts of [low, high] along one axis left free by the VSS shapes that overlap
-# the strap's extent on the other axis.
-proc free_spans {low high across_low across_high vertical} {
-  set clearance $::clearance
+# The parts of [low, high] along one axis left free by the boxes, widened by the
+# clearance, that overlap the strap's extent on the other axis.
+proc free_spans {low high across_low across_high vertical boxes clearance} {
   set spans [list [list $low $high]]
-  foreach box $::vss_boxes {
+  foreach box $boxes {
     lassign $box x1 y1 x2 y2
     if {$vertical} {
       lassign [list $y1 $y2 $x1 $x2] b1 b2 a1 a2
@@ -140,11 +131,12 @@ foreach inst [$block getInsts] {
   lassign $pin depth px1 py1 px2 py2
   lassign [dict get $ring $side] length rx1 ry1 rx2 ry2
   set swire [odb::dbSWire_create $vdd ROUTED]
+  set vias 0
   switch $side {
-    south { set spans [free_spans $px1 $px2 $py1 $ry2 0] }
-    north { set spans [free_spans $px1 $px2 $ry1 $py2 0] }
-    west  { set spans [free_spans $py1 $py2 $px1 $rx2 1] }
-    east  { set spans [free_spans $py1 $py2 $rx1 $px2 1] }
+    south { set spans [free_spans $px1 $px2 $py1 $ry2 0 $vss_boxes $clearance] }
+    north { set spans [free_spans $px1 $px2 $ry1 $py2 0 $vss_boxes $clearance] }
+    west  { set spans [free_spans $py1 $py2 $px1 $rx2 1 $vss_boxes $clearance] }
+    east  { set spans [free_spans $py1 $py2 $rx1 $px2 1 $vss_boxes $clearance] }
   }
   foreach span $spans {
     lassign $span low high
@@ -156,16 +148,24 @@ foreach inst [$block getInsts] {
     }
     if {$side in {west east}} {
       set x [expr {($rx1 + $rx2) / 2}]
-      set pitch [expr {$via_dy + $::clearance}]
-      for {set y [expr {$low + $via_dy / 2}]} {$y + $via_dy / 2 <= $high} {incr y $pitch} {
-        if {![near_ring_via $x $y $via_dx $via_dy]} {
-          odb::dbSBox_create $swire $via $x $y STRIPE
+      foreach stretch [free_spans $low $high $rx1 $rx2 1 $ring_via_boxes $via_gap] {
+        lassign $stretch y end
+        foreach entry $strap_vias {
+          lassign $entry via dy
+          while {$y + $dy <= $end} {
+            odb::dbSBox_create $swire $via $x [expr {$y + $dy / 2}] STRIPE
+            incr vias
+            set y [expr {$y + $dy + $via_gap}]
+          }
         }
       }
     }
   }
   if {![llength $spans]} {
     error "no room for a strap from [$inst getName] to the ring"
+  }
+  if {$side in {west east} && !$vias} {
+    error "the strap of [$inst getName] has no via onto the $side ring"
   }
   incr straps
 }
