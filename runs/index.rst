@@ -278,7 +278,7 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - 129,131 cells, 60.5%
    * - t24
-     - 3485c5f
+     - 5defb1f
      - placement
      - -2.53
      - -2,360

@@ -1,7 +1,7 @@
 t24: CSR writes from M1 and the upper target bits on an early enable
 ====================================================================
 
-t24 places the RTL of commit 3485c5f at four threads on the floorplan and flow of t22,
+t24 places the RTL of commit 5defb1f at four threads on the floorplan and flow of t22,
 so the two differ only in the RTL. Timing is placed, at the slow corner, with the copy
 offsets as ideal latencies, 5% OCV and 250 ps of uncertainty.
 
@@ -103,7 +103,7 @@ placements of near-equal netlists showed before (runs/t20_target_and_traps.rst),
 alone does not show whether the pipeline group's loss comes from the RTL.
 
 The unit benches, the testbench (16 of 16 items) and coverage (lines 98.5%, branches
-97.2%) pass on 3485c5f. The core unit test's ``test_csr_write`` failed on 17 of its 20
+97.2%) pass on 5defb1f. The core unit test's ``test_csr_write`` failed on 17 of its 20
 checks with the hold of D removed, and on the link behind a branch not taken with the
 upper decode bits taken from the target unmasked.
 

@@ -19,14 +19,14 @@ b586ad1 the redirect into fetch is registered (a taken branch costs five cycles)
 2cfa8fb the load and fetch bank selects are decoded a stage early and the timer and
 external interrupt lines are registered in the core (an interrupt is taken one cycle
 later), since 9704e40 a misaligned jump, branch or access traps from M1, one cycle
-after it leaves X, and since 3485c5f CSR writes and mret take effect from M1, with D
+after it leaves X, and since 5defb1f CSR writes and mret take effect from M1, with D
 holding the next instruction for one cycle behind a CSR write. Placement is timing-driven, and placed timing misses the clock by
 2.05 to 3.01 ns across the placements of t15 to t20, where near-equal netlists land up to
 1.0 ns apart (runs/t15_select_and_irq.rst, runs/t20_target_and_traps.rst). t20 (commit
 01c5e79: D's branch target in a parallel-prefix adder, the subtract select decoded in D)
 read -2.99 ns with TNS cut from -3,933 to -2,876 ns against t19; with the comparison out of
 the trap and count paths (9704e40) and the wrong-path kill registered (766b3a2), t22 reads
--2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. With CSR writes from M1 (3485c5f),
+-2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. With CSR writes from M1 (5defb1f),
 t24 reads -2.53 ns (TNS -2,360 ns): the CSRs left the critical range (-1.93 ns over 634
 endpoints to -0.98 ns over 30), while the pipeline, load and fetch groups placed 0.3 to
 0.5 ns worse (runs/t24_csr_writes_in_m1.rst). The committed
@@ -51,10 +51,10 @@ their run or commit; the run records are in `runs/`.
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 with one proved equivalent, 19 of 20 (three survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants`, RTL of commits 01c5e79, 9704e40 (CI rehearsal) and 766b3a2 |
-| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, RTL of commits 9704e40 (CI) and 3485c5f |
-| Size | at most 96,000 logic cells | 95,426 (planned 32,000) | synthesis of the RTL of commit 3485c5f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
+| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, RTL of commits 9704e40 (CI) and 5defb1f |
+| Size | at most 96,000 logic cells | 95,426 (planned 32,000) | synthesis of the RTL of commit 5defb1f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of commit 2cfa8fb's netlist (t18, t19), CI |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.53 ns (TNS -2,360 ns), fast corner met; -2.16 ns at 766b3a2 (t22), -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20) | t24 (RTL of commit 3485c5f, runs/t24_csr_writes_in_m1.rst) |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.53 ns (TNS -2,360 ns), fast corner met; -2.16 ns at 766b3a2 (t22), -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20) | t24 (RTL of commit 5defb1f, runs/t24_csr_writes_in_m1.rst) |
 | Hold, placed | 0 | -0.27 ns slow, -0.71 ns fast (no hold repair before the tree) | t24 |
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05, 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t20, t19, t12 again (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
@@ -92,7 +92,7 @@ own cells.
   correction sit between the voted bank select and the core (the proposed next step
   writes the uncorrected word and replays on a nonzero syndrome, not built); the
   operand bypass through the adder into the redirect target; and the request paths from
-  W's trap flag to the macros and the pin echo check. 3485c5f took X into the CSRs to
+  W's trap flag to the macros and the pin echo check. 5defb1f took X into the CSRs to
   -0.98 ns over 30 endpoints (t24), the minstret count's cancel through its ripple; the
   carry-select form that removes it costs about 470 cells. In t24 the pipeline group
   reads -2.38 ns, led by MUL's first cycle into ``m1_result``, the advance of X into the
