@@ -277,6 +277,15 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0
      - \-
      - 129,131 cells, 60.5%
+   * - t22 stream
+     - t22's placement; straps of 06c0e96, fill of 502af38
+     - GDS without signal wires, seal ring and fill; the kit's deck in parts
+     - \-
+     - \-
+     - \-
+     - \-
+     - none in the density, fill and top-metal rules run (GatPoly 16.37%, 14.46% before)
+     - 124,462 decap cells
    * - t24
      - 5defb1f
      - placement
