@@ -284,7 +284,7 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
-     - none in the density, fill and top-metal rules run (GatPoly 16.37%, 14.46% before)
+     - main deck and density deck: Pad.fR and the SRAM's off-grid Metal1 pins only (GatPoly 16.37%, 14.46% before)
      - 124,462 decap cells
    * - t24
      - 5defb1f

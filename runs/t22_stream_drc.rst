@@ -31,20 +31,22 @@ all:
 - the density deck cut down to Activ, GatPoly, TopMetal1 and TopMetal2, in 4 to 6 min
 - the extra rules of the fill layers and the top metals (AFil.a to AFil.i, GFil.a to
   GFil.j, TM1Fil, TM2Fil and the TopMetal1 and TopMetal2 slit rules) in 1.5 min
-
-The whole density deck was started on the new stream as well, and its local Metal1
-density rule alone took 10 min.
+- the whole density deck, on the new stream only, in 22 min
+- the main deck with every table, without the density and extra rules, on the new
+  stream only, as four processes of one thread in 69 min
 
 Pad straps
 ----------
 
 The straps of 6345926 pass TV1, TM1, TV2 and TM2 and the extra rules, and touch no VSS
-shape. The east strap of t22 had no via of its own, though: its one via height
-(10 x 13.33 um) fitted in neither of its two stretches once the stripe vias were kept
-clear, and it reached the VDD ring only through a core stripe's via. Since 06c0e96
+shape. The east strap of t22 had no via of its own, though. Its one via, 10 x 13.33 um at a
+fixed step from the start of each stretch, was dropped beside a stripe via in one
+stretch and did not fit in the other, 9.5 um tall, so the strap reached the VDD ring
+only through a core stripe's via. Since 06c0e96
 each free stretch takes the tallest ring-wide via that fits and then shorter ones, so the
 east strap has two vias and the west strap three, and a strap on the east or west ring
-without a via stops the floorplan.
+without a via stops the floorplan. ``make floorplan`` of this worktree draws the same
+straps and passes its supply checks.
 
 ``flow/supply_check.tcl`` now also compares every VDD and VSS shape on TopMetal1 and
 TopMetal2 outside the core, the vias' metal included, and stops on any touch. The grid
@@ -112,17 +114,30 @@ Results
      - \-
      - \-
      - 0 (47.2%, 41.8%)
+   * - Every other density rule (metals, windows, slits, LBE)
+     - \-
+     - \-
+     - 0
    * - VDD-VSS touches on the top metals
      - 13
      - 0
      - 0
+   * - Every other table of the main deck
+     - \-
+     - \-
+     - Pad.fR only, and 9,216 off-grid Metal1 pin shapes
+
+The Pad.fR markers (548 on Metal2, 77 on each of Metal3 to TopMetal1, 101 on TopMetal2)
+are the kit's bond pad against its I/O cell, which sign-off notes and does not count.
+The off-grid Metal1 pins lie in the SRAM macro's own GDS (cell RM_IHPSG13_1P_BLDRV) and
+are in the stream before the change too.
 
 Not checked
 -----------
 
-- The full deck and sign-off's own DRC and LVS did not run, so the rows of
-  ``signoff/pending`` stay until a sign-off run on a new GDS.
-- The local metal density rules (M1Fil.h to M5Fil.k) and the slit density rule, which
-  the change does not touch.
-- The straps of a fresh floorplan: the new straps were built on t22's placed database,
-  whose grid pdngen drew at the floorplan.
+- Sign-off's own DRC and LVS did not run, so the rows of ``signoff/pending`` stay until
+  a sign-off run on a new GDS.
+- The extra rules other than those of the fill layers and the top metals, which
+  sign-off leaves out as at a release.
+- On the old stream, the main deck's other tables and the density rules other than those
+  of Activ and GatPoly, since the change does not touch them.
