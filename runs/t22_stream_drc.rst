@@ -23,8 +23,8 @@ DEF's folder, then through the seal ring, the kit's metal fill and ``flow/fill_a
 as ``make gds`` runs them. def2stream reports the four empty bit-cell views of the SRAM
 GDS as errors, as in every ORFS stream of this macro.
 
-The kit's deck ran in parts, at two threads each and never more than four threads in
-all:
+The kit's deck ran in parts, mostly at two threads each and never with more than four
+threads in all:
 
 - ``run_drc.py --table`` with activfiller, gatpolyfiller, topvia1, topmetal1, topvia2
   and topmetal2 in 13 min, or the top four alone in 2 min
@@ -39,12 +39,12 @@ Pad straps
 ----------
 
 The straps of 6345926 pass TV1, TM1, TV2 and TM2 and the extra rules, and touch no VSS
-shape. The east strap of t22 had no via of its own, though. Its one via, 10 x 13.33 um at a
-fixed step from the start of each stretch, was dropped beside a stripe via in one
+shape. The east strap of t22 had no via of its own, though. Its one via, 10 x 13.33 um
+at a fixed step from the start of each stretch, was dropped beside a stripe via in one
 stretch and did not fit in the other, 9.5 um tall, so the strap reached the VDD ring
-only through a core stripe's via. Since 06c0e96
-each free stretch takes the tallest ring-wide via that fits and then shorter ones, so the
-east strap has two vias and the west strap three, and a strap on the east or west ring
+only through a core stripe's via. Since 06c0e96 each free stretch takes the tallest
+ring-wide via that fits and then shorter ones, so the east strap has two vias and the
+west strap three, and a strap on the east or west ring
 without a via stops the floorplan. ``make floorplan`` of this worktree draws the same
 straps and passes its supply checks.
 
