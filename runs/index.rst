@@ -278,7 +278,7 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - 129,131 cells, 60.5%
    * - t22 stream
-     - t22's placement; straps of 06c0e96, fill of 502af38
+     - t22's placement; straps of a401bfc, fill of ba709b3
      - GDS without signal wires, seal ring and fill; the kit's deck in parts
      - \-
      - \-

@@ -42,7 +42,7 @@ The straps of 6345926 pass TV1, TM1, TV2 and TM2 and the extra rules, and touch 
 shape. The east strap of t22 had no via of its own, though. Its one via, 10 x 13.33 um
 at a fixed step from the start of each stretch, was dropped beside a stripe via in one
 stretch and did not fit in the other, 9.5 um tall, so the strap reached the VDD ring
-only through a core stripe's via. Since 06c0e96 each free stretch takes the tallest
+only through a core stripe's via. Since a401bfc each free stretch takes the tallest
 ring-wide via that fits and then shorter ones, so the east strap has two vias and the
 west strap three, and a strap on the east or west ring
 without a via stops the floorplan. ``make floorplan`` of this worktree draws the same
@@ -66,7 +66,7 @@ GatPoly density
 
 The own fill had kept 40 um off the seal ring everywhere, for the ring's corner
 structures, and its 4.2 x 1.4 um GatPoly bar covered 14.7% of each 5 x 8 um step. Since
-502af38 the fill keeps 1.1 um from the ring's own front-end shapes instead, which opens
+ba709b3 the fill keeps 1.1 um from the ring's own front-end shapes instead, which opens
 the strip between the ring and the bond pads, and the bar is 2.4 um tall, 1.1 um from
 the Activ square of the next step. Fill cells went from 16,311 to 25,385 and the fill
 area from 892,500 to 1,296,657 um2. The fill step takes 24 s, after 7.5 to 9 min of the
@@ -81,7 +81,7 @@ Results
    * - Rule
      - Straps of r10
      - Before (6345926, fill of 087abcb)
-     - After (06c0e96, 502af38)
+     - After (a401bfc, ba709b3)
    * - GFil.g, global GatPoly at least 15%
      - \-
      - 1 (14.46%)

@@ -135,13 +135,13 @@ own cells.
   legalization of 155b9ef ran for the first time and found nothing within its margin;
   the difference is not analysed.
 - Fill density: decap cells in the free sites ahead of detailed routing brought the
-  global Activ density over its minimum (r11). Since 502af38 the own chip fill reaches
+  global Activ density over its minimum (r11). Since ba709b3 the own chip fill reaches
   up to the seal ring's own shapes and carries a 2.4 um GatPoly bar: a test stream of t22
   reads 16.37% GatPoly and 38.21% Activ with every Activ and GatPoly fill rule clean,
   against 14.46% GatPoly before (runs/t22_stream_drc.rst). Not yet through sign-off.
 - VDD pad straps: r11's floorplan predates 6345926 and carries a VDD-VSS short at the
   east strap and TopVia2 and TopMetal2 errors. On a test stream of t22 the straps of
-  6345926 and 06c0e96 pass the kit's TopVia1 to TopMetal2 rules; since 06c0e96 every east
+  6345926 and a401bfc pass the kit's TopVia1 to TopMetal2 rules; since a401bfc every east
   and west strap has vias of its own, and the floorplan stops on any VDD-VSS touch on the
   top metals (runs/t22_stream_drc.rst). Not yet through sign-off.
 - Sign-off's routing check counts the 61 signal pads' own TopMetal2 pin shapes as nets
