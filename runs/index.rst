@@ -295,3 +295,30 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0
      - \-
      - 128,372 cells, 60.3%
+   * - t22l
+     - 85d4e9e (branch trial/t22l-load-correction, not in main)
+     - placement
+     - -2.13
+     - -2,561
+     - -0.36 (fast -0.75)
+     - 6
+     - \-
+     - 129,210 cells, 60.4%
+   * - t23
+     - t22's placement, tree and trim of d45f7b8 with delay-cell chains
+     - tree, trim, repair
+     - -2.75
+     - -4,372
+     - 0 (fast -0.001)
+     - \-
+     - \-
+     - 2,851 hold buffers, 676 chain cells
+   * - t25
+     - t22's placement, tree and trim of d45f7b8 without the scaled chain correction
+     - tree, trim, repair
+     - -2.61
+     - -4,152
+     - 0 (fast 0)
+     - \-
+     - \-
+     - 1,115 hold buffers, 1,113 chain cells

@@ -29,7 +29,9 @@ the trap and count paths (9704e40) and the wrong-path kill registered (766b3a2),
 -2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. With CSR writes from M1 (5defb1f),
 t24 reads -2.53 ns (TNS -2,360 ns): the CSRs left the critical range (-1.93 ns over 634
 endpoints to -0.98 ns over 30), while the pipeline, load and fetch groups placed 0.3 to
-0.5 ns worse (runs/t24_csr_writes_in_m1.rst). The committed
+0.5 ns worse (runs/t24_csr_writes_in_m1.rst). Since d45f7b8 the clock tree costs about
+0.5 ns of setup against placement, where it had cost 2 to 3 ns: on t22's placement the
+repaired tree reads -2.61 ns (t25, runs/t23_tree_insertion.rst). The committed
 floorplan (21edba0) faces the lower IMEM row south and places at a density of 0.55; after
 the clock tree the routing step's global route ends without overflow, but the design
 does not yet route in detail: t19's first round of detailed routing reached 80% after
@@ -67,10 +69,10 @@ their run or commit; the run records are in `runs/`.
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
 | Idle and partial-load power | at most 15% and 40% of full load | fail: 23.3% and 42.0% of 74.6 mW on t19's repaired tree (placement parasitics, typical SRAM view: an estimate), about 90% of idle power in the clock network ahead of the unit gates; 23.2% and 41.2% of 73.8 mW on r11's final netlist (global-route parasitics, estimate) | `scripts/power_ratio` on t19's tree (runs/t20_target_and_traps.rst) and on r11's final netlist |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: the slow corner is met at t20's trim (B - A 489, C - B 510 ps, windows 371 and 319 ps, skew S 142, A 156, B 159, C 241 ps); the typical window B - A is 17 ps, the fast windows -202 and -164 ps, and A, B and C exceed 250 ps of skew at the typical and fast corners. On t19's repaired tree tree S was 915 ps wide, from the repair's legalization moving the chains, which 6d4e99f fixes in place | `scripts/check_clock_offsets` on t20's repaired tree with commit 1a3d374's trim, and on t19's (runs/t20_target_and_traps.rst) |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 513 ps, windows 218 and 379 ps) with skew S 343, A 354, B 127, C 224 ps; typical window B - A -3 ps, fast windows -117 and 1 ps (t25). t20's trim met the slow corner's skew too (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t25's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
-| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 3,523 hold buffers (t20); -0.50 ns slow, -0.26 ns fast with 1,073 buffers (t19) | t20 (RTL of 01c5e79), t19 (commit 21edba0) |
-| Setup after the tree | WNS no worse than -0.38 ns | -5.16 ns, TNS -5,438 ns (t20 with 1a3d374's trim; worst endpoint IMEM bank 7's echo gate enable, not analysed); -3.87 ns, TNS -6,617 ns (t19) | t20 (RTL of 01c5e79), t19 (commit 21edba0) |
+| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,115 hold buffers (t25); 3,523 buffers in t20 | t25 (t22's placement, tree and trim of d45f7b8's scripts), t20 (RTL of 01c5e79) |
+| Setup after the tree | WNS no worse than -0.38 ns | -2.61 ns, TNS -4,152 ns (t25; X into the CSRs leads, the group that 5defb1f takes out at placement); -5.16 ns, TNS -5,438 ns in t20, whose copy C ran 7.1 ns behind the pad | t25 (runs/t23_tree_insertion.rst), t20 (RTL of 01c5e79) |
 | Global-route overflow after the tree | 0 | 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
@@ -90,8 +92,8 @@ own cells.
   to -1.93 ns (t22). t22's worst groups are load data into W (-2.16 ns), X into the
   redirect target and D/X (-2.09), memory-controller fetch (-1.93) and the voted request
   to the macros (-1.90). Left open: the load and fetch paths, whose SEC-DED check and
-  correction sit between the voted bank select and the core (the proposed next step
-  writes the uncorrected word and replays on a nonzero syndrome, not built); the
+  correction sit between the voted bank select and the core (the second W cycle of t22l
+  below is built and placed on a branch, not in main); the
   operand bypass through the adder into the redirect target; and the request paths from
   W's trap flag to the macros and the pin echo check. 5defb1f took X into the CSRs to
   -0.98 ns over 30 endpoints (t24), the minstret count's cancel through its ripple; the
@@ -102,22 +104,29 @@ own cells.
   than that. Full-width bands stay, since side-by-side sets were worse (t11: -3.70 ns,
   overflow 43,244) (runs/t24_csr_writes_in_m1.rst, runs/t20_target_and_traps.rst,
   runs/t15_select_and_irq.rst, runs/t11_side_by_side.rst).
+- Load correction in a second W cycle (t22l, branch trial/t22l-load-correction) took
+  load data into W from -2.16 to -1.36 ns, but moved the SEC-DED outcome into the
+  events and scrubbers to -1.82 ns and costs 697 cells, which the size limit leaves no
+  room for beside 5defb1f (runs/t22l_load_correction.rst).
 - Timing-driven global placement stopped on the shared reset net of 01c5e79's netlist
   (RSZ-2008, wire step options empty, an internal error of the tool's rebuffering). The
   shared reset nets are held from its repair and out of its timing (7b8e47b) and are
   buffered by the repair after it.
 - A 0.6 ns slew limit ahead of repair helped TNS but not WNS once legalized (t4, r07b);
   r07b read -3.56 ns and -5,217 ns against t3a's -3.11 and -5,815, so it may be dropped.
-- Clock trees: the trim meets the slow corner's offsets but not the 250 ps skew budget,
-  and the windows overlap at the fast corner (first review, finding 4). Tree S's 915 ps
-  on t19 came from the legalization after hold repair, which moved the trim's chain
-  cells; since 6d4e99f they are fixed once legal. The tree builder balances no gated
-  branch against another (1,001 warnings CTS-0179, no delay buffer), so the trim pads
-  1.6 to 2.1 ns of spread with 2,079 chain cells, which also carry most of idle power.
-  A trial with a clock on each tree root during the build cut the spread to 0.55 to
-  0.65 ns and the chains to 612 cells, but its lines did not settle (B - A 577 ps) and
-  tree A's skew rose to 400 ps; it is not in the flow (runs/t20_target_and_traps.rst,
-  runs/r10_first_route.rst).
+- Clock trees: since d45f7b8 each copy gate has a buf_16 for its trunk, the trim
+  balances each tree to its own latest branch with buffer chains, in front of the clock
+  gates where it can, and the lines set the offsets. Copy A's mean arrival fell from 5.80
+  to 3.56 ns and the chains from 2,354 to 1,113 cells (t25), and the tree costs 0.45 ns of
+  setup where t20's cost 3 ns. The means meet their targets (B - A 507, C - B 513,
+  S - A 14 ps), but trees A and S are 354 and 343 ps wide at the slow corner and the
+  typical and fast windows between A and B stay closed (first review, finding 4): copy
+  A's pipeline branch swung between chain and none in every round, since a chain delays
+  by about twice its steps behind a tree leaf. The trim now scales each correction by the
+  chain's measured delay (t26, not yet measured through the repair). The tree builder
+  balances no gated branch against another (1,001 warnings CTS-0179), which leaves 1.6 to
+  1.7 ns of spread for the trim (runs/t23_tree_insertion.rst,
+  runs/t20_target_and_traps.rst).
 - Routing (r10, r11): global routing leaves 2,225 of overflow, nearly all vertical
   through the gaps of the lower IMEM row and the pocket east of it, and one round of
   detailed routing then took 3 h 24 min and left 435,514 violations (r11). The global
@@ -130,7 +139,9 @@ own cells.
   of t19 reached 80% of its first round after 2 h 42 min at eight threads with 206,848
   violations and was stopped. The routing step itself still adjusts by 0.05
   (flow/route_setup.tcl), and the bands' congestion has to come down before detailed
-  routing can end.
+  routing can end: at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, which halve detailed
+  routing on smaller designs of this kit, t22's placement overflows by 40,790, 37,594 of
+  it in the bands (runs/t23_tree_insertion.rst).
   Hold after the tree is -0.50 ns slow, -0.26 ns fast on t19, where the repair after
   legalization of 155b9ef ran for the first time and found nothing within its margin;
   the difference is not analysed.
