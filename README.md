@@ -10,7 +10,7 @@ external SRAM and PROM bus with check bits, SPI boot, timer, watchdog, two UARTs
 a register ring for the disagreement counters and a JTAG TAP with memory BIST, on 77
 pads.
 
-![Placed layout of t22, RTL of commit 766b3a2](runs/layout.png)
+![Placed layout of t24, RTL of commit 5defb1f](runs/layout.png)
 
 ## Status
 
