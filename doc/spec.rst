@@ -531,8 +531,18 @@ Clocks and resets
 
 Each tree has its own root buffer fed from the clk pad's core-side pin, so a transient
 in any one core clock cell reaches one tree only. The roots, delay lines and copy gates
-are instantiated in ``keelson_clocks``, placed by script and kept from resizing; the tree
-builder works below them.
+are instantiated in ``keelson_clocks``, placed by script and kept from resizing. A strong
+buffer beside each copy gate drives its trunk, and the tree builder works below those.
+
+The builder does not balance gated branches against each other, so a trim stage after it
+balances each tree to its own latest branch with short buffer chains, in front of the
+unit gates where the branch below a gate allows. The delay lines are then sized (buffers,
+ending in a strong cell for the wire to the copy gate) until the trees' mean arrivals are
+0.5 ns and 1.0 ns apart, with tree S on tree A. Buffers keep their share of a branch's
+delay from the slow to the fast corner, where delay cells would shrink to a third. The
+insertion delay counts against every crossing between copies, since 5% OCV applies to
+each tree on its own: with copy A at 3.6 ns and copy C at 4.6 ns (t25) it costs about
+0.4 ns on a path from C to A.
 
 ``rst_n`` reaches each copy and tree S through a glitch filter (the input and a 2 ns
 delayed copy of it must both be low) and then the two-flop release synchronizer of that
