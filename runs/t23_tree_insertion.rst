@@ -134,3 +134,20 @@ adjustments that halve detailed routing on smaller designs of this kit, overflow
 The demand is 1.95 million track segments against 6.2 million without adjustment, a
 third overall, but the bands hold most of it. Detailed routing stays on hold until the
 bands' demand comes down.
+
+Idle power of t25's tree
+------------------------
+
+``scripts/power_ratio`` on t25's repaired tree (typical corner, placement parasitics,
+the SRAM's typical view, so an estimate)::
+
+   run        cells (mW)
+   workload   68.465
+   idle       14.419
+   partial    27.622
+
+   idle / workload       21.1%   at most 15%   FAIL
+   partial / workload    40.3%   at most 40%   FAIL
+
+t19's tree read 23.3% and 42.0% of 74.6 mW. Full-load power fell by 6 mW with the
+shorter insertion and the buffer chains; idle power still misses its bar.

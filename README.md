@@ -67,7 +67,7 @@ their run or commit; the run records are in `runs/`.
 | clk flops behind a unit clock gate | at least 90%, at most two levels | 99.8% behind a gate, 98.9% behind a unit gate, two levels at most | `scripts/check_gating` on r11's final netlist |
 | Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_sim` on r11's final netlist |
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
-| Idle and partial-load power | at most 15% and 40% of full load | fail: 23.3% and 42.0% of 74.6 mW on t19's repaired tree (placement parasitics, typical SRAM view: an estimate), about 90% of idle power in the clock network ahead of the unit gates; 23.2% and 41.2% of 73.8 mW on r11's final netlist (global-route parasitics, estimate) | `scripts/power_ratio` on t19's tree (runs/t20_target_and_traps.rst) and on r11's final netlist |
+| Idle and partial-load power | at most 15% and 40% of full load | fail: 21.1% and 40.3% of 68.5 mW on t25's repaired tree (placement parasitics, typical SRAM view: an estimate), against 23.3% and 42.0% of 74.6 mW on t19's tree, whose trim chains and trunks ahead of the unit gates carried about 90% of idle power | `scripts/power_ratio` on t25's tree (runs/t23_tree_insertion.rst) and t19's (runs/t20_target_and_traps.rst) |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
 | Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 513 ps, windows 218 and 379 ps) with skew S 343, A 354, B 127, C 224 ps; typical window B - A -3 ps, fast windows -117 and 1 ps (t25). t20's trim met the slow corner's skew too (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t25's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
@@ -158,10 +158,11 @@ own cells.
 - Sign-off's routing check counts the 61 signal pads' own TopMetal2 pin shapes as nets
   above Metal5 (a 'tool:' row in `signoff/pending`); no signal wire of the design is
   above Metal5.
-- Idle power misses its bar once the tree is in (t19: idle 23.3%, partial 42.0%). The
-  trim's chains ahead of the unit gates (7.5 mW) and the buf_16 trunks (5.5 mW) toggle
-  in every cycle; moving chain cells behind the gates measured 19.8% and 39.4% in a
-  stand-alone trial but upset the line rounds inside the trim, and is not in the flow.
+- Idle power misses its bar once the tree is in: 21.1% idle and 40.3% partial on t25's
+  tree, 23.3% and 42.0% on t19's. With the shorter insertion of d45f7b8 the chains ahead
+  of the unit gates are fewer, but the buf_16 trunks ahead of the gates toggle in every
+  cycle; moving chain cells behind the gates measured 19.8% and 39.4% in a stand-alone
+  trial on t19's tree and is not in the flow.
 - Scan shift mode: a single scan-enable net feeds all four trees.
 - The bus-hold flops of `keelson_clocks` sit outside the fences. VSS has five feed
   points against VDD's ten in the IR map, since the feed report finds one TopMetal2
