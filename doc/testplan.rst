@@ -367,13 +367,14 @@ covered.
   mode ``rst_n`` bypasses the synchronizers, but it resets the copies as well, and their
   zero-fill is pending in the one cycle in which the stale flop could make an edge.
 
-The draws of commits 01c5e79, 9704e40 and 766b3a2 (28 of 30 with one proved equivalent,
-and 19 of 20 caught, which passes) leave the two survivors above and a third, which no run
-can show either:
+The draws of commits 01c5e79, 9704e40, 766b3a2 and 3180294 (the last in a CI rehearsal;
+28 of 30 with one proved equivalent, and 19 of 20 caught, which passes) leave the two
+survivors above and a third, which no run can show either:
 
-- Copy C's voter on a bit of ``x_b`` with its own input stuck at 1 at the compare (bit 31
-  in the draw of 01c5e79, bit 30 in the later two, since 9704e40 added a state bit below
-  it). This
+- Copy C's voter on a bit of ``x_b`` with its own input stuck at 1 at the compare (state
+  bit 348 in every draw, which is ``x_b[31]`` at 01c5e79, ``x_b[30]`` at 9704e40 and
+  766b3a2, and ``x_b[23]`` at 3180294, since 9704e40 added one state bit below it and
+  5defb1f seven). This
   voter differs from a correct one only while copy C alone holds a 0 against two 1s,
   which happens only in the cycles after a freeze of C, and it then keeps C's stale bit
   until X loads its next operand. Copies A and B outvote every result of C in that time,

@@ -53,14 +53,14 @@ their run or commit; the run records are in `runs/`.
 | Dependent ALU instructions | CPI at most 1.0 | 1.0 | bench `workload` |
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 with one proved equivalent, 19 of 20 (three survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants`, RTL of commits 01c5e79, 9704e40 (CI rehearsal) and 766b3a2 |
-| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, RTL of commits 9704e40 (CI) and 5defb1f |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 with one proved equivalent, 19 of 20 (three survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants`, RTL of commits 01c5e79, 9704e40 and 766b3a2, and CI rehearsal of 3180294 (RTL of 5defb1f) |
+| Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, CI rehearsal of 3180294 (RTL of 5defb1f) |
 | Size | at most 96,000 logic cells | 95,426 (planned 32,000) | synthesis of the RTL of commit 5defb1f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of commit 2cfa8fb's netlist (t18, t19), CI |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.53 ns (TNS -2,360 ns), fast corner met; -2.16 ns at 766b3a2 (t22), -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20) | t24 (RTL of commit 5defb1f, runs/t24_csr_writes_in_m1.rst) |
 | Hold, placed | 0 | -0.27 ns slow, -0.71 ns fast (no hold repair before the tree) | t24 |
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05, 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t20, t19, t12 again (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal on commit cc9a3d0 |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure | CI rehearsal of 3180294 (42 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
@@ -180,8 +180,8 @@ own cells.
 - The kit's seal ring script takes the die's height as its width; the GDS stage passes
   the two crosswise and checks the ring against the die (320c0c1). The kit's extra DRC
   rules are left out, as at a release.
-- CI takes 50 to 62 minutes on a clean clone (commits 28c1fe8, 6345926, e7bd5e8,
-  4e2ccd6, 5407ff3, 9704e40 and efcfdb1, with other runs beside it) against its
+- CI takes 42 to 62 minutes on a clean clone (commits 28c1fe8, 6345926, e7bd5e8,
+  4e2ccd6, 5407ff3, 9704e40, efcfdb1 and 3180294, with other runs beside it) against its
   20-minute aim.
 
 ## Documents
