@@ -322,3 +322,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 1,115 hold buffers, 1,113 chain cells
+   * - t26
+     - t22's placement, tree and trim of d45f7b8
+     - tree, trim, repair
+     - -2.82
+     - -4,289
+     - 0 (fast -0.008)
+     - \-
+     - \-
+     - 2,287 hold buffers, 1,113 chain cells

@@ -91,6 +91,45 @@ Results
      - 0, -0.001
      - 0, 0
 
+t26 repeats t25 with the chain corrections scaled by each chain's measured delay
+(committed in d45f7b8). The trim report of the slow corner, and the repair after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t25
+     - t26
+   * - Skew S, A, B, C slow (ps)
+     - 343, 354, 127, 224
+     - 367, 117, 132, 235
+   * - Skew S, A, B, C typical (ps)
+     - 284, 341, 183, 256
+     - 376, 194, 183, 253
+   * - Skew S, A, B, C fast (ps)
+     - 306, 346, 236, 268
+     - 367, 246, 236, 269
+   * - Windows A to B, B to C: slow, typical, fast (ps)
+     - 218 and 380, -3 and 155, -117 and 1
+     - 379 and 378, 118 and 163, -36 and 9
+   * - Mean B - A, C - B, S - A (ps)
+     - 507, 513, 14
+     - 507, 504, -62
+   * - Setup after the repair, WNS / TNS (ns)
+     - -2.61 / -4,152
+     - -2.82 / -4,289
+   * - Hold buffers; hold slow, fast (ns)
+     - 1,115; 0, 0
+     - 2,287; 0, -0.008
+
+The scaling settles copy A (117 ps, the typical windows open), and tree S is now the
+widest: three SRAM clock pins (IMEM banks 5 and 1 early at 3.27 and 3.31 ns, bank 2 late
+at 3.64 ns) against 1,603 of its 1,668 pins within 3.35 to 3.55 ns. Line S swung by 135
+ps with each change of its end cell's size on the root's long wire and ended 62 ps early
+at a single buf_8. The fast windows (-36 and 9 ps) still miss. Setup and hold buffers
+differ between t25 and t26 by more than the trees do, which is the spread of the
+repair itself.
+
 The tree now costs 0.45 to 0.6 ns against t22's placement (-2.16 ns), where t20's tree
 had cost 2.2 to 3 ns. t25's worst groups after the tree::
 
