@@ -69,7 +69,7 @@ their run or commit; the run records are in `runs/`.
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
 | Idle and partial-load power | at most 15% and 40% of full load | fail: 21.1% and 40.3% of 68.5 mW on t25's repaired tree (placement parasitics, typical SRAM view: an estimate), against 23.3% and 42.0% of 74.6 mW on t19's tree, whose trim chains and trunks ahead of the unit gates carried about 90% of idle power | `scripts/power_ratio` on t25's tree (runs/t23_tree_insertion.rst) and t19's (runs/t20_target_and_traps.rst) |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 513 ps, windows 218 and 379 ps) with skew S 343, A 354, B 127, C 224 ps; typical window B - A -3 ps, fast windows -117 and 1 ps (t25). t20's trim met the slow corner's skew too (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t25's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 504 ps), windows 379 and 378 ps slow and 118 and 163 ps typical; fast windows -36 and 9 ps; skew S 367 ps at every corner (three SRAM clock pins), A 117, B 132, C 235 ps slow and C 253 and 269 ps at the typical and fast corners (t26). t20's trim met the slow corner (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t26's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
 | Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,115 hold buffers (t25); 3,523 buffers in t20 | t25 (t22's placement, tree and trim of d45f7b8's scripts), t20 (RTL of 01c5e79) |
 | Setup after the tree | WNS no worse than -0.38 ns | -2.61 ns, TNS -4,152 ns (t25; X into the CSRs leads, the group that 5defb1f takes out at placement); -5.16 ns, TNS -5,438 ns in t20, whose copy C ran 7.1 ns behind the pad | t25 (runs/t23_tree_insertion.rst), t20 (RTL of 01c5e79) |
