@@ -331,3 +331,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 2,287 hold buffers, 1,113 chain cells
+   * - t27
+     - 5defb1f (t24's placement), tree and trim of d45f7b8
+     - tree, trim, repair
+     - -2.89
+     - -3,971
+     - 0 (fast 0)
+     - \-
+     - \-
+     - 2,244 hold buffers, 1,370 chain cells

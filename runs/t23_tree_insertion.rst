@@ -190,3 +190,25 @@ the SRAM's typical view, so an estimate)::
 
 t19's tree read 23.3% and 42.0% of 74.6 mW. Full-load power fell by 6 mW with the
 shorter insertion and the buffer chains; idle power still misses its bar.
+
+t27: the current RTL through the tree
+-------------------------------------
+
+t27 takes t24's placement (RTL of 5defb1f, CSR writes from M1) through the tree, trim and
+repair of d45f7b8. After the repair: setup -2.89 ns, TNS -3,971 ns, hold 0 at both
+corners with 2,244 hold buffers. X into the CSRs, the first group after t25's tree,
+now reads -1.63 ns over 59 endpoints. The worst groups::
+
+   worst  count  start -> end
+   -2.89    256  u_core/u_fetch -> u_core/u_pipeline
+   -2.82     99  u_memctl/u_lsu -> u_core/u_pipeline
+   -2.73    125  u_core/u_muldiv -> u_core/u_pipeline
+   -2.72    374  u_core/u_pipeline -> u_core/u_pipeline
+   -2.64    344  u_memctl/u_fetch -> u_core/u_fetch
+   -2.62    256  u_core/u_pipeline -> u_shared
+
+The worst path runs from copy C's fetch into copy C's D/X registers, so it carries no
+copy offset. The trim settled less well on this placement than on t26's: skew S 332, A
+407, B 226, C 261 ps at the slow corner, window A to B 52 ps slow, -55 ps typical and
+-150 ps fast, with 1,370 chain cells; the means meet their targets (B - A 503, C - B 521,
+S - A 5 ps).

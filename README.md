@@ -31,7 +31,8 @@ t24 reads -2.53 ns (TNS -2,360 ns): the CSRs left the critical range (-1.93 ns o
 endpoints to -0.98 ns over 30), while the pipeline, load and fetch groups placed 0.3 to
 0.5 ns worse (runs/t24_csr_writes_in_m1.rst). Since d45f7b8 the clock tree costs about
 0.5 ns of setup against placement, where it had cost 2 to 3 ns: on t22's placement the
-repaired tree reads -2.61 ns (t25, runs/t23_tree_insertion.rst). The committed
+repaired tree reads -2.61 ns (t25), and the current RTL's -2.89 ns (t27, TNS -3,971 ns),
+led by core fetch into D/X and load data into W (runs/t23_tree_insertion.rst). The committed
 floorplan (21edba0) faces the lower IMEM row south and places at a density of 0.55; after
 the clock tree the routing step's global route ends without overflow, but the design
 does not yet route in detail: t19's first round of detailed routing reached 80% after
@@ -71,8 +72,8 @@ their run or commit; the run records are in `runs/`.
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
 | Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 504 ps), windows 379 and 378 ps slow and 118 and 163 ps typical; fast windows -36 and 9 ps; skew S 367 ps at every corner (three SRAM clock pins), A 117, B 132, C 235 ps slow and C 253 and 269 ps at the typical and fast corners (t26). t20's trim met the slow corner (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t26's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
-| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,115 hold buffers (t25); 3,523 buffers in t20 | t25 (t22's placement, tree and trim of d45f7b8's scripts), t20 (RTL of 01c5e79) |
-| Setup after the tree | WNS no worse than -0.38 ns | -2.61 ns, TNS -4,152 ns (t25; X into the CSRs leads, the group that 5defb1f takes out at placement); -5.16 ns, TNS -5,438 ns in t20, whose copy C ran 7.1 ns behind the pad | t25 (runs/t23_tree_insertion.rst), t20 (RTL of 01c5e79) |
+| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 2,244 hold buffers (t27); 1,115 to 2,851 on t22's netlist (t23, t25, t26), 3,523 in t20 | t27 (RTL of 5defb1f, tree and trim of d45f7b8), t20 (RTL of 01c5e79) |
+| Setup after the tree | WNS no worse than -0.38 ns | -2.89 ns, TNS -3,971 ns (t27, RTL of 5defb1f; core fetch into D/X leads, X into the CSRs at -1.63 ns); -2.61 ns, TNS -4,152 ns on t22's netlist (t25); -5.16 ns, TNS -5,438 ns in t20, whose copy C ran 7.1 ns behind the pad | t27 and t25 (runs/t23_tree_insertion.rst), t20 (RTL of 01c5e79) |
 | Global-route overflow after the tree | 0 | 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
@@ -123,7 +124,9 @@ own cells.
   typical and fast windows between A and B stay closed (first review, finding 4): copy
   A's pipeline branch swung between chain and none in every round, since a chain delays
   by about twice its steps behind a tree leaf. The trim now scales each correction by the
-  chain's measured delay (t26, not yet measured through the repair). The tree builder
+  chain's measured delay, which settled tree A at 117 ps on t22's netlist (t26) but not
+  on t24's (t27: A 407 ps); tree S is 332 to 367 ps wide from three SRAM clock pins, and
+  the fast windows stay under 50 ps in both. The tree builder
   balances no gated branch against another (1,001 warnings CTS-0179), which leaves 1.6 to
   1.7 ns of spread for the trim (runs/t23_tree_insertion.rst,
   runs/t20_target_and_traps.rst).
