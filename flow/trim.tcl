@@ -517,7 +517,7 @@ proc raise_targets {} {
 }
 
 set chains {}
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set changed 0
   raise_targets
   for {set level 0} {$level < $depths} {incr level} {
@@ -604,11 +604,11 @@ proc line_errors {figures} {
 }
 
 # The end cell's delay for each size it can take, measured in place.
-proc tail_delays {line} {
+proc tail_delays {line kinds} {
   set inst [sta::sta_to_db_inst [lindex [line_cells $line] end]]
   set original [[$inst getMaster] getName]
   set delays {}
-  foreach kind {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  foreach kind $kinds {
     swap_cell $inst $kind
     dict set delays $kind [line_tail $line]
   }
@@ -641,7 +641,14 @@ proc trim_lines {pass rounds} {
         add_line $line
         continue
       }
-      set tails [tail_delays $line]
+      # After legalization the end cell keeps its size, since on its long wire a change
+      # of size moved t26's tree S by up to 135 ps. Tree S still swings by 130 ps for one
+      # cell more or less at its root (t28), so its line can stay 60 ps off.
+      set kinds {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      if {$pass > 1} {
+        set kinds [get_property [lindex [line_cells $line] end] ref_name]
+      }
+      set tails [tail_delays $line $kinds]
       set nominal [line_nominal $line]
       lassign [compose_line [expr {$nominal + $error}] $tails] masters
       set_line $line $masters
