@@ -340,3 +340,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 2,244 hold buffers, 1,370 chain cells
+   * - t28
+     - t22's placement, trim of 56258fb
+     - trim
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,109 chain cells; skew S 373, A 100, B 105, C 127 ps

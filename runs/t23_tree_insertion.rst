@@ -130,6 +130,30 @@ at a single buf_8. The fast windows (-36 and 9 ps) still miss. Setup and hold bu
 differ between t25 and t26 by more than the trees do, which is the spread of the
 repair itself.
 
+t28 repeats t26's trim (not the repair) with eight branch rounds instead of five and the
+line's end cell held at its size after legalization (56258fb). 84 chains still changed in
+the last round, against 104 in t26's fifth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew S, A, B, C (ps)
+     - Windows A to B, B to C (ps)
+   * - slow
+     - 373, 100, 105, 127
+     - 395, 405
+   * - typical
+     - 282, 209, 183, 188
+     - 118, 164
+   * - fast
+     - 305, 259, 237, 250
+     - -37, 10
+
+Only tree S misses at the slow and typical corners; its line ended 61 ps early at one
+buf_8, since a cell more at its root moved it by 130 ps either way. At the fast corner
+tree A (259 ps) and both windows miss.
+
 The tree now costs 0.45 to 0.6 ns against t22's placement (-2.16 ns), where t20's tree
 had cost 2.2 to 3 ns. t25's worst groups after the tree::
 
