@@ -70,7 +70,7 @@ their run or commit; the run records are in `runs/`.
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
 | Idle and partial-load power | at most 15% and 40% of full load | fail: 21.1% and 40.3% of 68.5 mW on t25's repaired tree (placement parasitics, typical SRAM view: an estimate), against 23.3% and 42.0% of 74.6 mW on t19's tree, whose trim chains and trunks ahead of the unit gates carried about 90% of idle power | `scripts/power_ratio` on t25's tree (runs/t23_tree_insertion.rst) and t19's (runs/t20_target_and_traps.rst) |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 507, C - B 504 ps), windows 379 and 378 ps slow and 118 and 163 ps typical; fast windows -36 and 9 ps; skew S 367 ps at every corner (three SRAM clock pins), A 117, B 132, C 235 ps slow and C 253 and 269 ps at the typical and fast corners (t26). t20's trim met the slow corner (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t26's repaired tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 503, C - B 507 ps), windows 395 and 405 ps slow and 118 and 164 ps typical; fast windows -37 and 10 ps; tree S 373, 282 and 305 ps wide at the slow, typical and fast corners (three SRAM clock pins), tree A 259 ps fast; A, B and C within 127 ps slow and 209 ps typical (t28's trim). t20's trim met the slow corner (S 142, A 156, B 159, C 241 ps) on 2,354 chain cells and a 5.8 ns insertion | `scripts/check_clock_offsets` on t28's trimmed tree (runs/t23_tree_insertion.rst) and t20's (runs/t20_target_and_traps.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
 | Hold after the tree | 0 | 0 at both corners in the repair's own report, with 2,244 hold buffers (t27); 1,115 to 2,851 on t22's netlist (t23, t25, t26), 3,523 in t20 | t27 (RTL of 5defb1f, tree and trim of d45f7b8), t20 (RTL of 01c5e79) |
 | Setup after the tree | WNS no worse than -0.38 ns | -2.89 ns, TNS -3,971 ns (t27, RTL of 5defb1f; core fetch into D/X leads, X into the CSRs at -1.63 ns); -2.61 ns, TNS -4,152 ns on t22's netlist (t25); -5.16 ns, TNS -5,438 ns in t20, whose copy C ran 7.1 ns behind the pad | t27 and t25 (runs/t23_tree_insertion.rst), t20 (RTL of 01c5e79) |
@@ -124,9 +124,10 @@ own cells.
   typical and fast windows between A and B stay closed (first review, finding 4): copy
   A's pipeline branch swung between chain and none in every round, since a chain delays
   by about twice its steps behind a tree leaf. The trim now scales each correction by the
-  chain's measured delay, which settled tree A at 117 ps on t22's netlist (t26) but not
-  on t24's (t27: A 407 ps); tree S is 332 to 367 ps wide from three SRAM clock pins, and
-  the fast windows stay under 50 ps in both. The tree builder
+  chain's measured delay and takes eight rounds, which settled trees A, B and C within
+  127 ps at the slow corner on t22's netlist (t28; t27 on t24's netlist, with five rounds,
+  left tree A at 407 ps); tree S is 332 to 373 ps wide from three SRAM clock pins, its
+  line ends about 60 ps early, and the fast windows stay under 50 ps. The tree builder
   balances no gated branch against another (1,001 warnings CTS-0179), which leaves 1.6 to
   1.7 ns of spread for the trim (runs/t23_tree_insertion.rst,
   runs/t20_target_and_traps.rst).
