@@ -232,7 +232,10 @@ now reads -1.63 ns over 59 endpoints. The worst groups::
    -2.62    256  u_core/u_pipeline -> u_shared
 
 The worst path runs from copy C's fetch into copy C's D/X registers, so it carries no
-copy offset. The trim settled less well on this placement than on t26's: skew S 332, A
+copy offset. Its report shows the buffer head through the voter and five fanout buffers
+at 6.98 ns, the decode of the offset from there to 10.44 ns, D's 11-bit target adder to
+12.64 ns, and then ten gates in series to 14.50 ns, the carry into the upper target bits
+through the all-ones tests of the offset, against 11.61 ns required. The trim settled less well on this placement than on t26's: skew S 332, A
 407, B 226, C 261 ps at the slow corner, window A to B 52 ps slow, -55 ps typical and
 -150 ps fast, with 1,370 chain cells; the means meet their targets (B - A 503, C - B 521,
 S - A 5 ps).
