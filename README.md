@@ -100,7 +100,9 @@ own cells.
   -0.98 ns over 30 endpoints (t24), the minstret count's cancel through its ripple; the
   carry-select form that removes it costs about 470 cells. In t24 the pipeline group
   reads -2.38 ns, led by MUL's first cycle into ``m1_result``, the advance of X into the
-  D/X registers and the ``jalr`` target's 1.2 ns of wire to the target flops. Placements of netlists that differ by a few hundred cells came
+  D/X registers and the ``jalr`` target's 1.2 ns of wire to the target flops. After the
+  tree (t27) core fetch into D/X leads at -2.89 ns: D's decode of the offset, the target
+  adder and ten gates in series for the carry into the upper target bits. Placements of netlists that differ by a few hundred cells came
   out up to 1.0 ns apart, so a single placement does not resolve a change worth less
   than that. Full-width bands stay, since side-by-side sets were worse (t11: -3.70 ns,
   overflow 43,244) (runs/t24_csr_writes_in_m1.rst, runs/t20_target_and_traps.rst,
