@@ -20,9 +20,9 @@ b586ad1 the redirect into fetch is registered (a taken branch costs five cycles)
 external interrupt lines are registered in the core (an interrupt is taken one cycle
 later), since 9704e40 a misaligned jump, branch or access traps from M1, one cycle
 after it leaves X, and since 5defb1f CSR writes and mret take effect from M1, with D
-holding the next instruction for one cycle behind a CSR write. Placement is timing-driven, and placed timing misses the clock by
-2.05 to 3.01 ns across the placements of t15 to t20, where near-equal netlists land up to
-1.0 ns apart (runs/t15_select_and_irq.rst, runs/t20_target_and_traps.rst). t20 (commit
+holding the next instruction for one cycle behind a CSR write. Placement is
+timing-driven, and placed timing misses the clock by 2.05 to 3.01 ns across the
+placements of t15 to t24, where near-equal netlists land up to 1.0 ns apart (runs/t15_select_and_irq.rst, runs/t20_target_and_traps.rst). t20 (commit
 01c5e79: D's branch target in a parallel-prefix adder, the subtract select decoded in D)
 read -2.99 ns with TNS cut from -3,933 to -2,876 ns against t19; with the comparison out of
 the trap and count paths (9704e40) and the wrong-path kill registered (766b3a2), t22 reads
