@@ -187,7 +187,7 @@ own cells.
   the two crosswise and checks the ring against the die (320c0c1). The kit's extra DRC
   rules are left out, as at a release.
 - CI takes 42 to 62 minutes on a clean clone (commits 28c1fe8, 6345926, e7bd5e8,
-  4e2ccd6, 5407ff3, 9704e40, efcfdb1 and 3180294, with other runs beside it) against its
+  4e2ccd6, 5407ff3, 9704e40, efcfdb1, 3180294 and 8f29766, with other runs beside it) against its
   20-minute aim.
 
 ## Documents
