@@ -3,7 +3,8 @@ module keelson_core_decode
   import keelson_core_pkg::*;
 (
   input  logic [31:0] instr_i,
-  output d_ctrl_t     ctrl_o
+  output d_ctrl_t     ctrl_o,
+  output logic [31:0] target_offset_o  // offset of JAL or a branch, valid where imm_sel is IMM_TARGET
 );
 
   // FIELDS
@@ -35,6 +36,10 @@ module keelson_core_decode
   assign imm_b = {{19{instr_i[31]}}, instr_i[31], instr_i[7], instr_i[30:25], instr_i[11:8], 1'b0};
   assign imm_u = {instr_i[31:12], 12'd0};
   assign imm_j = {{11{instr_i[31]}}, instr_i[31], instr_i[19:12], instr_i[20], instr_i[30:21], 1'b0};
+
+  // JAL and the branches are the only instructions that select IMM_TARGET, and opcode bit
+  // 3 tells them apart, so the target's offset needs no decode of the whole instruction.
+  assign target_offset_o = instr_i[3] ? imm_j : imm_b;
 
   // CSR ADDRESSES
   logic       csr_known;

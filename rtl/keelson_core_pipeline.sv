@@ -336,6 +336,7 @@ module keelson_core_pipeline
 
   // D STAGE
   d_ctrl_t     decoded;
+  logic [31:0] target_offset;
   d_ctrl_t     d_ctrl;
   logic        d_out_of_imem;
   logic        d_valid;
@@ -343,8 +344,9 @@ module keelson_core_pipeline
   logic [31:0] d_next_pc;
 
   keelson_core_decode u_decode (
-    .instr_i (head_i[31:0]),
-    .ctrl_o  (decoded)
+    .instr_i         (head_i[31:0]),
+    .ctrl_o          (decoded),
+    .target_offset_o (target_offset)
   );
 
   // The compare of the upper bits is registered in fetch with the redirect (placed path
@@ -444,32 +446,37 @@ module keelson_core_pipeline
 
   // BRANCH AND JUMP TARGET
   // An instruction that D decodes lies in IMEM, below 0x2000: any other address decodes as
-  // a fetch fault, whose immediate is its address. The target is therefore the offset plus
-  // the eleven word-address bits 12:2. Those go through the parallel-prefix adder; each
-  // upper offset bit takes its carry only where the offset bits between 13 and it are all
-  // ones, a test that is ready with the offset. Left to synthesis, the 32-bit sum was a
-  // ripple carry behind the buffer head and the decoder, and its path missed the clock by
-  // 2.85 ns at the slow corner (t19).
+  // a fetch fault, which does not select IMM_TARGET. The target is therefore the offset
+  // plus the eleven word-address bits 12:2. The offset comes from the decoder's
+  // JAL-or-branch choice on opcode bit 3, not from the decoded immediate, whose selection
+  // took 3.5 ns at the slow corner (t27). Bits 12:2 go through the parallel-prefix adder
+  // (left to synthesis, the 32-bit sum was a ripple carry that missed the clock by 2.85 ns
+  // at the slow corner, t19). Each upper offset bit takes the adder's carry only where the
+  // offset bits between 13 and it are all ones. In both formats the offset bits 20 to 31
+  // are copies of the sign bit, so only the tests up to bit 21 differ, and every bit above
+  // 21 takes the carry where bits 13 to 20 and the sign bit are all ones. Written as 18
+  // separate tests, synthesis chained them into ten gates in series behind the adder (t27).
   logic [11:0] target_low;
   logic [31:0] d_target;
-  (* keep *) logic [31:13] target_carry_ones;  // offset bits 13 up to below each bit all ones
+  logic [31:13] target_carry_ones;  // offset bits 13 up to below each bit all ones
 
   keelson_adder #(
     .WIDTH (11)
   ) u_target_adder (
     .a_i     (decode_pc_i[12:2]),
-    .b_i     (d_ctrl.imm[12:2]),
+    .b_i     (target_offset[12:2]),
     .carry_i (1'b0),
     .sum_o   (target_low)
   );
 
   assign target_carry_ones[13] = 1'b1;
 
-  for (genvar k = 14; k < 32; k++) begin : g_carry_ones
-    assign target_carry_ones[k] = &d_ctrl.imm[k - 1:13];
+  for (genvar k = 14; k < 22; k++) begin : g_carry_ones
+    assign target_carry_ones[k] = &target_offset[k - 1:13];
   end
 
-  assign d_target = {d_ctrl.imm[31:13] ^ (target_carry_ones & {19{target_low[11]}}), target_low[10:0], d_ctrl.imm[1:0]};
+  assign target_carry_ones[31:22] = {10{target_carry_ones[21] & target_offset[31]}};
+  assign d_target = {target_offset[31:13] ^ (target_carry_ones & {19{target_low[11]}}), target_low[10:0], target_offset[1:0]};
 
   always_comb begin
     unique case (d_ctrl.a_sel)

@@ -349,3 +349,21 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 1,109 chain cells; skew S 373, A 100, B 105, C 127 ps
+   * - t30
+     - 8f4d381 (trial branch)
+     - placement
+     - -2.12
+     - -1,878
+     - \-
+     - \-
+     - \-
+     - 96,062 logic cells, over the limit (runs/t30_target_offset.rst)
+   * - t31
+     - RTL of this row's commit
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 95,619 logic cells; placement not ended (runs/t30_target_offset.rst)

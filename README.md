@@ -44,7 +44,12 @@ through the TAP included), coverage, mutants, equivalence, RTL match, structure,
 crossings, size, placement, macros, grid and goals. The timing, power, IR and antenna
 checks found nothing to extract, and routing, DRC and LVS fail on the missing wires, one
 VDD-VSS short at a pad strap and the GatPoly density (runs/r11_first_full_pass.rst); a
-test stream of t22 clears the last two (runs/t22_stream_drc.rst). RTL
+test stream of t22 clears the last two (runs/t22_stream_drc.rst). On
+2026-12-22 the committed flow, rebuilt from an empty build folder, placed exactly as
+t24; a trial taking D's branch-target offset from the decoder's J-or-B choice (t30)
+placed at -2.12 ns (TNS -1,878 ns) but 62 cells over the size limit, and its smaller
+form is now in the RTL (95,619 logic cells, bench passes, placement not yet run to its
+end; runs/t30_target_offset.rst). RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
 their run or commit; the run records are in `runs/`.
 
@@ -56,7 +61,7 @@ their run or commit; the run records are in `runs/`.
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 with one proved equivalent, 19 of 20 (three survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants`, RTL of commits 01c5e79, 9704e40 and 766b3a2, and CI rehearsal of 3180294 (RTL of 5defb1f) |
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.2% | `signoff --only coverage`, CI rehearsal of 3180294 (RTL of 5defb1f) |
-| Size | at most 96,000 logic cells | 95,426 (planned 32,000) | synthesis of the RTL of commit 5defb1f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
+| Size | at most 96,000 logic cells | 95,619 (planned 32,000) | synthesis of t31's RTL (runs/t30_target_offset.rst); 95,426 at 5defb1f (t24); 94,953 at 766b3a2 (t22), 95,117 at 9704e40 (t21) |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of commit 2cfa8fb's netlist (t18, t19), CI |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -2.53 ns (TNS -2,360 ns), fast corner met; -2.16 ns at 766b3a2 (t22), -2.29 ns at 9704e40 (t21), -2.99 ns at 01c5e79 (t20) | t24 (RTL of commit 5defb1f, runs/t24_csr_writes_in_m1.rst) |
 | Hold, placed | 0 | -0.27 ns slow, -0.71 ns fast (no hold repair before the tree) | t24 |
