@@ -1,19 +1,30 @@
-# SHARED RESET NETS
+# RESET NETS
 # Timing-driven placement's repair stopped on the shared logic's reset net, 973 loads from
-# the IMEM channel to the DMEM strip (RSZ-2008, wire step options empty, t20). The shared
-# reset nets are held from it and released once global placement ends (scan_stitch.tcl),
-# so that the repair after global placement buffers them.
+# the IMEM channel to the DMEM strip (RSZ-2008, wire step options empty, t20), and the
+# repair that it did finish strung each copy's reset through up to 17 buffers in series,
+# fanout 8 each, 8.0 ns from the synchronizer to the last flops (t37: recovery -1.07 ns).
+# Every net with 64 or more reset loads is therefore held from it, and scan_stitch.tcl
+# gives each a buffer tree once global placement ends.
 set ::held_reset_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match {u_shared\\/*rst_n} [$net getName]] && ![$net isDoNotTouch]} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    }
+  }
+  if {$resets >= 64} {
     $net setDoNotTouch 1
     lappend ::held_reset_nets $net
   }
 }
 if {![llength $::held_reset_nets]} {
-  utl::error FLW 960 "found no shared reset net to hold from placement's repair"
+  utl::error FLW 960 "found no reset net to hold from placement's repair"
 }
-utl::info FLW 961 "[llength $::held_reset_nets] shared reset nets held from placement's repair."
+utl::info FLW 961 "[llength $::held_reset_nets] reset nets held from placement's repair: [lmap net $::held_reset_nets {$net getName}]."
 
 # Unbuffered, the held nets read -52.7 ns of recovery slack (t20), which set the scale of
 # the timing-driven net weights, and placement oscillated near an overflow of 0.7. Their

@@ -1,7 +1,8 @@
 source $::env(KEELSON_FLOW)/scan_check.tcl
 
-# SHARED RESET NETS
-# Held from timing-driven placement's repair by place_resets.tcl.
+# RESET NETS
+# Held from timing-driven placement's repair by place_resets.tcl, and given buffer trees
+# below.
 foreach net $::held_reset_nets {
   $net setDoNotTouch 0
 }
@@ -110,7 +111,7 @@ proc split_groups {items} {
   return [concat [split_groups [lrange $sorted 0 $cut-1]] [split_groups [lrange $sorted $cut end]]]
 }
 
-proc drive_group {group prefix name master} {
+proc drive_group {group prefix name master {kind scan_enable}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -124,10 +125,10 @@ proc drive_group {group prefix name master} {
     list {*}[lrange $item 0 1] [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
   }]] 0]
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}scan_enable_buffer_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}${kind}_buffer_$name]
   $buffer setLocation [lindex $nearest 0] [lindex $nearest 1]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${prefix}scan_enable_$name]
+  set net [odb::dbNet_create $block ${prefix}${kind}_$name]
   [$buffer findITerm X] connect $net
   foreach item $group {
     set load [lindex $item 2]
@@ -136,7 +137,7 @@ proc drive_group {group prefix name master} {
     }
     $load connect $net
   }
-  incr ::scan_buffers
+  incr ::tree_buffers
   return [list {*}[lrange $nearest 0 1] [$buffer findITerm A]]
 }
 
@@ -159,7 +160,7 @@ foreach chain {0 1 2 3} {
   }
 }
 
-set ::scan_buffers 0
+set ::tree_buffers 0
 foreach chain {0 1 2 3} prefix {u_copy_a/ u_copy_b/ u_copy_c/ shared_} {
   set items [dict get $loads $chain]
   set level 1
@@ -178,8 +179,41 @@ foreach chain {0 1 2 3} prefix {u_copy_a/ u_copy_b/ u_copy_c/ shared_} {
   lappend counts 1
   utl::info FLW 921 "Scan enable of chain $chain: $level levels of [join $counts {, }] buffers, leaves first."
 }
+set scan_buffers $::tree_buffers
+
+# RESET TREES
+# Each held reset net gets a tree like the scan enable's. Its buffers carry the name of
+# the copy or block whose flops they drive, so that they join its band.
+set reset_index 0
+foreach net $::held_reset_nets {
+  set name [$net getName]
+  set prefix [expr {[regexp {^(u_copy_[abc]/|u_ring/)} $name -> owner] ? $owner : "shared_"}]
+  set kind reset[incr reset_index]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [centre [$iterm getInst]] $iterm]
+    }
+  }
+  set ::tree_buffers 0
+  set level 1
+  while {[llength $items] > $::scan_fanout} {
+    set master [expr {$level == 1 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    set index 0
+    set items [lmap group [split_groups $items] {
+      drive_group $group $prefix ${level}_[incr index] $master $kind
+    }]
+    incr level
+  }
+  foreach item $items {
+    if {[[lindex $item 2] getNet] eq "NULL"} {
+      [lindex $item 2] connect $net
+    }
+  }
+  utl::info FLW 923 "Reset net $name: $::tree_buffers buffers in [expr {$level - 1}] levels."
+}
 connect_supplies
 
 # CHECKS
 report_faults "scan chains" [scan_chain_faults]
-utl::info FLW 922 "Stitched four chains and $::scan_buffers scan enable buffers in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s."
+utl::info FLW 922 "Stitched four chains and $scan_buffers scan enable buffers in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s."

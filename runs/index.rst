@@ -448,3 +448,39 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - 1,314 hold buffers, 1,129 chain cells; skew S 325, A 155, B 155, C 250 ps
+   * - t38
+     - trial, not in main (RTL of c3d8b86)
+     - placement, congestion probe
+     - -3.66
+     - -3,360
+     - \-
+     - 86,883 at 0.65/0.5/0.15
+     - \-
+     - four band sets (runs/t38_band_sets.rst)
+   * - t39
+     - trial, not in main
+     - placement, congestion probe
+     - -1.81
+     - -2,405
+     - \-
+     - 69,016 at 0.65/0.5/0.15
+     - \-
+     - four band sets, IMEM side of the memory controller in the third
+   * - t40
+     - trial, not in main
+     - placement, congestion probe
+     - -2.45
+     - -3,868
+     - \-
+     - 75,252 at 0.65/0.5/0.15
+     - \-
+     - as t39, copy A's bands 40% of each set
+   * - t42
+     - c3d8b86's RTL, flow of the reset-tree commit
+     - placement
+     - -1.33
+     - -571
+     - -0.30 (fast -0.72)
+     - 0
+     - \-
+     - 127,747 cells, 60.3%; reset nets get buffer trees (runs/t41_late_inputs.rst)
