@@ -484,3 +484,39 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0
      - \-
      - 127,747 cells, 60.3%; reset nets get buffer trees (runs/t41_late_inputs.rst)
+   * - t42
+     - same
+     - tree, trim and repair
+     - -1.77
+     - -1,606
+     - 0 (both corners)
+     - 40,636 at 0.65/0.5/0.15
+     - \-
+     - 1,302 hold buffers, 1,614 chain cells; skew S 379, A 255, B 264, C 218 ps
+   * - t41
+     - trial, not in main
+     - placement
+     - -2.15
+     - -937
+     - \-
+     - \-
+     - \-
+     - ALU sum on a kit multiplexer last, MUL/DIV ahead of it (runs/t41_late_inputs.rst)
+   * - t43
+     - trial, not in main
+     - placement
+     - -1.46
+     - -764
+     - \-
+     - \-
+     - \-
+     - t41 with MUL/DIV last, and t42's reset trees; 95,434 logic cells
+   * - t44
+     - trial, not in main
+     - placement
+     - -1.53
+     - -858
+     - \-
+     - \-
+     - \-
+     - t43 with the load data last in W's result

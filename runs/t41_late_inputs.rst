@@ -32,3 +32,41 @@ Placed, with the RTL of c3d8b86: WNS -1.33 ns, TNS -571.46 ns, hold -0.30 ns slo
 overflow 0 at the report's adjustment. No reset path is left among the violating
 endpoints. The worst path is now the load data into W (-1.33 ns, 101 endpoints), then the
 pipeline's own paths (-1.14 ns).
+
+On t42's placement the tree, trim and repair (``make cts-repair TRIM_STRICT=0``, four
+threads) end at WNS -1.77 ns, TNS -1,605.69 ns, with no hold violation at either corner
+after 1,302 hold buffers (t37: -1.83 ns, -1,841.76 ns, 1,314). The trim meets the slow
+offsets (B - A 515, C - B 485 ps) and the slow windows (280 and 224 ps), but the own offset
+check fails on twelve items against t37's six: skew over 250 ps in tree S at every corner
+(379 ps slow), in tree A at every corner (255 to 280 ps), in B at the slow corner and in C
+at the typical and fast ones, the typical window B - A (34 ps) and both fast windows (-93
+and -5 ps). The trim is not changed here, so the difference is that of a new placement.
+The congestion probe on this tree (0.65 on Metal2, 0.5 on Metal3, 0.15 above, five
+rounds) overflows by 40,636, 36,264 of it in the bands, with 18.11 m of route (t37's tree:
+44,675, 40,369 and 18.19 m). Detailed routing stays on hold.
+
+t41, t43 and t44: the late input on a kit multiplexer
+-----------------------------------------------------
+
+On t37 the pipeline's worst endpoints were the redirect target's bits: the ALU sum entered
+the first of five selects (trap vector, mepc, jalr sum, immediate, load enable) and
+travelled 2.3 ns, most of it through wire buffers, to the target register. The adder is a
+module of its own, so synthesis sees its sum as an input that arrives at once and puts it
+anywhere in the chain. The trials built the last select of the target, of X's result and
+of W's result from kit multiplexers with the late input on the data pin (a module
+``keelson_late_mux``, 30, 64 and 32 cells a copy). Units and bench pass on each.
+
+- t41 (RTL only): the sum last in the target and in X's result, with MUL/DIV moved ahead
+  of it. WNS -2.15 ns, TNS -937 ns: the MUL/DIV result, which the old chain had taken
+  last, now passed the whole chain from the multiplier's adder (pipeline to pipeline,
+  -2.15 ns over 384 endpoints).
+- t43 (t41 with MUL/DIV last again, and t42's reset trees): 95,434 logic cells, WNS
+  -1.46 ns, TNS -764 ns, led by the multiplier's adder into X's result (-1.46 ns), then
+  the pipeline into the IMEM scrubber (-1.26), load data into W (-1.22) and the request
+  to the macros (-1.19).
+- t44 (t43 with the load data last in W's result): WNS -1.53 ns, TNS -858 ns.
+
+Against t42, which has the same flow and the RTL of c3d8b86 (-1.33 ns, TNS -571 ns),
+none gains, and the hold and load enables that follow the new multiplexers (a nor2 and an
+a21oi into each flop) keep the late input two cells from the register anyway. The RTL
+stays as it was.

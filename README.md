@@ -10,7 +10,7 @@ external SRAM and PROM bus with check bits, SPI boot, timer, watchdog, two UARTs
 a register ring for the disagreement counters and a JTAG TAP with memory BIST, on 77
 pads.
 
-![Placed layout of t37, RTL of c3d8b86 with the flow of 550e97d](runs/layout.png)
+![Placed layout of t42, RTL of c3d8b86 with the flow of e71992f](runs/layout.png)
 
 ## Status
 
@@ -57,7 +57,15 @@ RTL of c3d8b86 with the flow of 550e97d, places at -1.50 ns (TNS -719 ns), led b
 C's bank select through copy A's load correction into W, 1.12 ns short of the target.
 On t37's placement the tree, trim and repair end at -1.83 ns (TNS -1,842 ns) with no
 hold violation; the trim still misses tree S's and C's skew and the fast-corner windows
-(runs/t32_voter_order.rst). RTL
+(runs/t32_voter_order.rst). Since e71992f every net with 64 or more reset loads gets a
+buffer tree after global placement, where placement's repair had strung each copy's
+reset through up to 17 buffers in series (recovery -1.07 ns on t37). t42, the RTL of
+c3d8b86 with that flow, places at -1.33 ns (TNS -571 ns) with no reset path left, and
+after the tree, trim and repair reads -1.77 ns (TNS -1,606 ns) with no hold violation
+(runs/t41_late_inputs.rst). Four band sets in place of two lengthened the route by about
+2 m and raised the congestion probe's overflow by half or more (t38 to t40,
+runs/t38_band_sets.rst), and kit multiplexers that take the ALU sum, the MUL/DIV result
+or the load data last gained nothing over t42 (t41, t43, t44), so neither is in main. RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
 their run or commit; the run records are in `runs/`.
 
@@ -71,10 +79,10 @@ their run or commit; the run records are in `runs/`.
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.3% | `signoff --only coverage`, RTL of c3d8b86 |
 | Size | at most 96,000 logic cells | 95,535 (planned 32,000) | synthesis of t36 (RTL of c3d8b86, runs/t32_voter_order.rst); 95,619 at 95238af (t31), 95,426 at 5defb1f (t24) |
 | Starting utilization | 52% | 51.9% (core 2,880 x 1,583.82 um, die 3,618.00 x 2,324.70 um, 8.41 mm2) | outline of t36's netlist (RTL of c3d8b86), CI; 2,880 x 1,580.04 um core at 2cfa8fb |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -1.50 ns (TNS -719 ns); -1.64 ns at 80336bf (t36), -2.14 ns at 95238af (t31), -2.53 ns at 5defb1f (t24) | t37 (RTL of c3d8b86, flow of 550e97d, runs/t32_voter_order.rst) |
-| Hold, placed | 0 | -0.33 ns slow, -0.74 ns fast (no hold repair before the tree) | t37 and t36 (place reports); -0.27 and -0.71 ns in t24 |
-| Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t37, t36), 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t37 and t36 (place reports), t20, t19, t12 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, exceptions 3, sdc 31 items) | CI rehearsals of 80336bf and 550e97d (19 min each) |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -1.33 ns (TNS -571 ns); -1.50 ns with the flow of 550e97d (t37), -1.64 ns at 80336bf (t36), -2.14 ns at 95238af (t31), -2.53 ns at 5defb1f (t24) | t42 (RTL of c3d8b86, flow of e71992f, runs/t41_late_inputs.rst) |
+| Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t42 (place report); -0.33 and -0.74 ns in t37, -0.27 and -0.71 ns in t24 |
+| Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t42, t37, t36), 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t42, t37 and t36 (place reports), t20, t19, t12 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, exceptions 3, sdc 31 items) | CI rehearsals of e71992f (22 min), 80336bf and 550e97d (19 min each) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
@@ -83,11 +91,11 @@ their run or commit; the run records are in `runs/`.
 | Clock roots | four roots on the pad net, no cell on two trees | pass | `make clock-roots`, synthesized and placed netlists of c508214's RTL |
 | Idle and partial-load power | at most 15% and 40% of full load | fail: 21.1% and 40.3% of 68.5 mW on t25's repaired tree (placement parasitics, typical SRAM view: an estimate), against 23.3% and 42.0% of 74.6 mW on t19's tree, whose trim chains and trunks ahead of the unit gates carried about 90% of idle power | `scripts/power_ratio` on t25's tree (runs/t23_tree_insertion.rst) and t19's (runs/t20_target_and_traps.rst) |
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
-| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail: offsets met at the slow corner (B - A 520, C - B 491 ps), windows 360 and 334 ps slow, 137 and 150 ps typical, -20 and 24 ps fast; skew S 326, A 155, B 155, C 250 ps slow, S 258 and C 271 ps typical, C 285 ps fast (t37's tree; t36's: S 335 ps slow, fast windows -35 and 32 ps) | `scripts/check_clock_offsets` on t37's tree, the trim reports of t37 and t36 (runs/t32_voter_order.rst) |
+| Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail on t42's tree: offsets met at the slow corner (B - A 515, C - B 485 ps), windows 280 and 224 ps slow, 34 ps (B - A) typical, -93 and -5 ps fast; skew S 379, A 255, B 264 ps slow, S 288, A 263, C 275 ps typical, S 338, A 280, C 323 ps fast, twelve failing items. On t37's tree six items failed: offsets met at the slow corner (B - A 520, C - B 491 ps), windows 360 and 334 ps slow, 137 and 150 ps typical, -20 and 24 ps fast; skew S 326, A 155, B 155, C 250 ps slow, S 258 and C 271 ps typical, C 285 ps fast (t37's tree; t36's: S 335 ps slow, fast windows -35 and 32 ps) | `scripts/check_clock_offsets` on the trees of t42 and t37, the trim reports of t37 and t36 (runs/t41_late_inputs.rst, runs/t32_voter_order.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
-| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,314 hold buffers (t37); 698 in t36, 1,441 in t34, 2,244 in t27 | t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
-| Setup after the tree | WNS no worse than -0.38 ns | -1.83 ns, TNS -1,842 ns (t37, RTL of c3d8b86, flow of 550e97d); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
-| Global-route overflow after the tree | 0 | 44,675 in a probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 40,369 of it in the bands (t37's tree); 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t37 (runs/t32_voter_order.rst), t19 (commit 21edba0), r10 |
+| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,302 hold buffers (t42); 1,314 in t37, 698 in t36, 1,441 in t34, 2,244 in t27 | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
+| Setup after the tree | WNS no worse than -0.38 ns | -1.77 ns, TNS -1,606 ns (t42, RTL of c3d8b86, flow of e71992f); -1.83 ns, TNS -1,842 ns with the flow of 550e97d (t37); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
+| Global-route overflow after the tree | 0 | 40,636 in a probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 36,264 of it in the bands (t42's tree); 44,675 in that probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 40,369 of it in the bands (t37's tree); 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t42 (runs/t41_late_inputs.rst), t37 (runs/t32_voter_order.rst), t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
@@ -98,17 +106,20 @@ for its own cells.
 
 ## Open
 
-- Timing now (t37, RTL of c3d8b86, flow of 550e97d): WNS -1.50 ns. Load data into W
-  leads (-1.50 ns, 98 endpoints), then the pipeline's own paths (-1.46), the buffer head
-  into X (-1.24), MUL into X (-1.16) and the request to the macros (-1.14). 565 of the
-  1,614 violating endpoints start in copy C and end in A, and carry its 1.0 ns offset.
-  On the worst path copy C's M3 bank select reaches A's bank multiplexer at 2.03 ns,
-  the syndrome at 4.77 ns, and the corrected, aligned word leaves the memory controller
-  at 7.38 ns against 6.89 ns required at the core's W register. On t36, before
-  550e97d, that word left through a nand3_1 driving 0.075 pF alone (0.86 ns), because
-  the fence step had moved its repair buffer into the core's band. A W address register for mtval, which takes the access
-  fault out of W's result select, was placed as t33 but costs 441 cells and is over the
-  size limit (runs/t32_voter_order.rst).
+- Timing now (t42, RTL of c3d8b86, flow of e71992f): WNS -1.33 ns, TNS -571 ns over
+  1,401 endpoints. Load data into W leads (-1.33 ns, 101 endpoints), then the pipeline's
+  own paths (-1.14), the request to the macros (-1.10), core fetch into D/X (-0.99) and
+  MUL into X (-0.98); 695 endpoints run from copy C into A and carry its 1.0 ns offset.
+  On the worst path copy C's M3 bank select leaves A's voter at 1.84 ns, the bank
+  multiplexer at 3.14 ns and a series of five XNORs of the syndrome at 4.63 ns, and the
+  corrected, aligned word reaches W at 8.22 ns against 6.89 ns required. The request to
+  the macros passes sixteen gates of the memory controller's arbitration between the
+  voted M1 state and a bank's enable voter. The SEC-DED check and correction and the
+  arbitration are the next RTL work; both need cells, and the size limit leaves 465. A
+  W address register for mtval (t33, 441 cells) and a second W cycle for the load
+  correction (t22l, 697 cells) were over it. The disagreement detectors' A xor B of every flop
+  bit (about 2,600 cells) repeats the XOR that each copy's voter already forms; sharing
+  it is not tried (runs/t41_late_inputs.rst, runs/t32_voter_order.rst).
 - Timing (t12 to t24): the worst groups of t19 were load data into W, core fetch into D,
   X into the redirect target and the CSRs, memory-controller fetch and the voted request
   to the macros, between -2.6 and -2.9 ns, each crossing from copy C, which launches
@@ -211,8 +222,8 @@ for its own cells.
 - The kit's seal ring script takes the die's height as its width; the GDS stage passes
   the two crosswise and checks the ring against the die (320c0c1). The kit's extra DRC
   rules are left out, as at a release.
-- CI time: rehearsals on a clean clone with an empty HOME passed for 550e97d in 19
-  minutes and for 80336bf in 19 minutes on this session's machine, with placements and
+- CI time: rehearsals on a clean clone with an empty HOME passed for e71992f in 22
+  minutes with three placements beside it, for 550e97d in 19 minutes and for 80336bf in 19 minutes on this session's machine, with placements and
   trees running beside them, and for 95238af in 22 minutes; earlier machines took 42 to 62 minutes (commits 28c1fe8 to
   8f29766), against the 20-minute aim. The lock is not compared in a clone without the
   locked limits beside it (N/A).
