@@ -520,3 +520,12 @@ corner unless marked; a dash means the stage did not produce the figure.
      - \-
      - \-
      - t43 with the load data last in W's result
+   * - t45
+     - trial, not in main
+     - placement, congestion probe
+     - -1.35
+     - -552
+     - \-
+     - 38,785 at 0.65/0.5/0.15 (t42's placement 35,244)
+     - \-
+     - strips of 20 um instead of 30

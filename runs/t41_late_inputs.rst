@@ -30,7 +30,8 @@ its driver.
 Placed, with the RTL of c3d8b86: WNS -1.33 ns, TNS -571.46 ns, hold -0.30 ns slow and
 -0.72 ns fast (t37: -1.50, -719.41, -0.33, -0.74), 127,747 cells at 60.3%, global route
 overflow 0 at the report's adjustment. No reset path is left among the violating
-endpoints. The worst path is now the load data into W (-1.33 ns, 101 endpoints), then the
+endpoints. Main's build folder placed commit e71992f a second time, from the same
+synthesized netlist and floorplan, with the same figures to the last digit. The worst path is now the load data into W (-1.33 ns, 101 endpoints), then the
 pipeline's own paths (-1.14 ns).
 
 On t42's placement the tree, trim and repair (``make cts-repair TRIM_STRICT=0``, four
@@ -70,3 +71,14 @@ Against t42, which has the same flow and the RTL of c3d8b86 (-1.33 ns, TNS -571 
 none gains, and the hold and load enables that follow the new multiplexers (a nor2 and an
 a21oi into each flop) keep the late input two cells from the register anyway. The RTL
 stays as it was.
+
+t45: strips of 20 um
+--------------------
+
+The plan asks for strips of at least 20 um between the bands; the flow keeps 30 um. With
+nets of one copy making up about a third of the crossings inside the A bands (t37), t45
+(branch trial/t45-strips-20, not in main) gave the bands the 50 um that 20 um strips free,
+to lower their density. Placed: WNS -1.35 ns, TNS -551.74 ns; the congestion probe on the
+placement overflows by 38,785, 33,063 in the bands, against 35,244 and 31,269 for t42's
+placement, with 17.10 against 17.15 m of route. The strips carry part of the vertical
+wiring, so the 30 um strips stay.
