@@ -60,13 +60,13 @@ hold violation; the trim still misses tree S's and C's skew and the fast-corner 
 (runs/t32_voter_order.rst). Since e71992f every net with 64 or more reset loads gets a
 buffer tree after global placement, where placement's repair had strung each copy's
 reset through up to 17 buffers in series (recovery -1.07 ns on t37). t42, the RTL of
-c3d8b86 with that flow, places at -1.33 ns (TNS -571 ns) with no reset path left (placed
-twice, with the same figures), and
-after the tree, trim and repair reads -1.77 ns (TNS -1,606 ns) with no hold violation
-(runs/t41_late_inputs.rst). Four band sets in place of two lengthened the route by about
+c3d8b86 with that flow, places at -1.33 ns (TNS -571 ns), 0.95 ns short of the target,
+with no reset path left (placed twice, with the same figures), and after the tree, trim
+and repair reads -1.77 ns (TNS -1,606 ns) with no hold violation, while the own offset
+check fails twelve skew and window items on that tree (runs/t41_late_inputs.rst). Four band sets in place of two lengthened the route by about
 2 m and raised the congestion probe's overflow by half or more (t38 to t40,
 runs/t38_band_sets.rst), and kit multiplexers that take the ALU sum, the MUL/DIV result
-or the load data last gained nothing over t42 (t41, t43, t44), and strips of 20 um in
+or the load data last gained nothing over t42 (t41, t43, t44). Strips of 20 um in
 place of 30 raised the probe's overflow on the placement from 35,244 to 38,785 (t45), so
 none of these is in main. RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
