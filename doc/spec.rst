@@ -407,10 +407,11 @@ four cycles from load to use; the rule applies to store data too. A MUL or DIV w
 operand comes from the instruction directly ahead, or from a load then in M3, issues one
 cycle later, so a chain of dependent MULs takes 32 / ``MUL_BITS`` + 1 cycles each.
 
-The register-bank refresh reads its entry through port 0 in a cycle with no write-back,
-which stalls D for that cycle only if D reads rs1. The voted value is kept in a register
-and written back in a later cycle with no write-back. A write-back to the same entry in
-between ends the refresh of that entry, since it writes a voted value itself.
+The register-bank refresh reads its entry through port 0 in the cycle after the tick,
+whether or not W writes back in that cycle, which stalls D for that cycle only if D reads
+rs1. The voted value is kept in a register and written back in a later cycle with no
+write-back. A write-back to the same entry in the cycle of the read or in between ends
+the refresh of that entry, since it writes a voted value itself.
 
 Memories
 --------

@@ -209,14 +209,15 @@ module keelson_core_pipeline
   logic x_free;
   logic change_flow;
 
-  assign w_trap       = voted.w_valid && voted.w_err;
+  // w_err is set only together with w_valid (M3/W below), so it is the trap by itself.
+  assign w_trap       = voted.w_err;
   assign m1_trap      = voted.m1_valid && (voted.m1_misaligned || (voted.m1_branch_misaligned && voted.redirect))
                      && !w_trap;
   assign take_irq     = irq_i && !x_ctrl.wfi;
   assign x_exception  = x_live && !w_trap && !m1_trap && (take_irq || x_ctrl.exc);
   assign x_misaligned = jump_misaligned || mem_misaligned;
   assign x_busy       = (x_ctrl.muldiv && !md_ready_i) || (x_ctrl.wfi && !wake_i);
-  assign m1_memory    = voted.m1_valid && (voted.m1_load || voted.m1_store) && !voted.m1_misaligned;
+  assign m1_memory    = voted.m1_access;
   assign m1_hold      = m1_memory && !lsu_gnt_o;
   assign x_advance    = x_live && !w_trap && !m1_trap && !x_exception && !x_busy && !m1_hold;
   assign x_free       = !x_live || x_advance;
@@ -544,10 +545,15 @@ module keelson_core_pipeline
     state_d.m1_retire    = x_retire;
     state_d.m1_csr_write = x_advance && x_ctrl.csr && x_ctrl.csr_write;
     state_d.m1_mret      = x_advance && x_ctrl.mret;
+    // m1_access is loaded with m1_valid, m1_load, m1_store and m1_misaligned, so that the
+    // request to the memory controller leaves M1 through one voted bit (t42: 1.1 ns late
+    // through the AND of four voted bits and the W trap into the arbitration).
     if (w_trap) begin
-      state_d.m1_valid = 1'b0;
+      state_d.m1_valid  = 1'b0;
+      state_d.m1_access = 1'b0;
     end else if (!m1_hold) begin
-      state_d.m1_valid = x_advance;
+      state_d.m1_valid  = x_advance;
+      state_d.m1_access = x_advance && (x_ctrl.load || x_ctrl.store) && !x_misaligned;
       if (x_advance) begin
         state_d.m1_misaligned = x_misaligned;
         state_d.m1_branch_misaligned = branch_misaligned;

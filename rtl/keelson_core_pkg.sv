@@ -162,6 +162,7 @@ package keelson_core_pkg;
     x_ctrl_t     x_ctrl;
 
     logic        m1_valid;
+    logic        m1_access;             // m1_valid, a load or store, and not m1_misaligned
     logic        m1_misaligned;         // a jump or access that traps from M1 for its target or address
     logic        m1_branch_misaligned;  // a branch to a misaligned target, which traps if it was taken
     logic        m1_rd_write;

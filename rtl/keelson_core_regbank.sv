@@ -46,18 +46,21 @@ module keelson_core_regbank
   assign voted   = refresh_state_t'(voted_bits);
   assign state_o = state_q;
 
-  // A pending refresh reads its entry through port 0 in a cycle without write-back, and
-  // rewrites the voted value from a register in a later cycle without write-back. A
-  // write-back to that entry in between ends the refresh of the entry instead, since it
-  // writes a voted value itself. The register keeps the read port voters out of the
-  // write path.
+  // A pending refresh reads its entry through port 0, and rewrites the voted value from a
+  // register in a later cycle without write-back. A write-back to that entry in the cycle
+  // of the read or in between ends the refresh of the entry instead, since it writes a
+  // voted value itself. The register keeps the read port voters out of the write path.
   logic refresh_now;
   logic refresh_write;
   logic refresh_done;
 
-  assign refresh_now    = voted.pending && !voted.armed && !we_i;
+  // The read does not wait for a cycle without a write-back, so that the write enable stays
+  // off the port 0 address (t42: W's valid bit through the enable, the address select and
+  // the read multiplexer into the next copy's port voter, 1.1 ns late). A write-back to the
+  // entry in the cycle of the read, or before the refresh writes it, ends the refresh.
+  assign refresh_now    = voted.pending && !voted.armed;
   assign refresh_write  = voted.armed && !we_i;
-  assign refresh_done   = refresh_write || (voted.armed && we_i && (waddr_i == voted.index));
+  assign refresh_done   = refresh_write || ((voted.armed || refresh_now) && we_i && (waddr_i == voted.index));
   assign refresh_busy_o = refresh_now;
 
   always_comb begin
