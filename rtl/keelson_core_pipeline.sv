@@ -548,66 +548,64 @@ module keelson_core_pipeline
     // m1_access is loaded with m1_valid, m1_load, m1_store and m1_misaligned, so that the
     // request to the memory controller leaves M1 through one voted bit (t42: 1.1 ns late
     // through the AND of four voted bits and the W trap into the arbitration).
+    // The fields of M1 and the later stages load whether or not the instruction moves
+    // with them, since every reader of a field tests its stage's valid bit first; only
+    // M1's hold keeps them. X's advance and the W trap so reach the valid bits alone
+    // (t42: both 1.0 to 1.3 ns late through the field multiplexers).
     if (w_trap) begin
       state_d.m1_valid  = 1'b0;
       state_d.m1_access = 1'b0;
     end else if (!m1_hold) begin
       state_d.m1_valid  = x_advance;
       state_d.m1_access = x_advance && (x_ctrl.load || x_ctrl.store) && !x_misaligned;
-      if (x_advance) begin
-        state_d.m1_misaligned = x_misaligned;
-        state_d.m1_branch_misaligned = branch_misaligned;
-        state_d.m1_rd_write = x_ctrl.rd_write;
-        state_d.m1_rd       = x_ctrl.rd;
-        state_d.m1_load     = x_ctrl.load;
-        state_d.m1_store    = x_ctrl.store;
-        state_d.m1_size     = x_ctrl.funct3[1:0];
-        state_d.m1_unsigned = x_ctrl.funct3[2];
-        state_d.m1_pc       = voted.x_pc;
-        state_d.m1_result   = x_result;
-        state_d.m1_region   = keelson_pkg::region_of(sum);
-        state_d.m1_csr_index = x_ctrl.csr_index;
-        if (x_ctrl.store || x_ctrl.csr) begin
-          state_d.m1_wdata = x_ctrl.store ? b : a;
-        end else begin
-          state_d.m1_wdata = jump_target;
-        end
+    end
+    if (!m1_hold) begin
+      state_d.m1_misaligned = x_misaligned;
+      state_d.m1_branch_misaligned = branch_misaligned;
+      state_d.m1_rd_write = x_ctrl.rd_write;
+      state_d.m1_rd       = x_ctrl.rd;
+      state_d.m1_load     = x_ctrl.load;
+      state_d.m1_store    = x_ctrl.store;
+      state_d.m1_size     = x_ctrl.funct3[1:0];
+      state_d.m1_unsigned = x_ctrl.funct3[2];
+      state_d.m1_pc       = voted.x_pc;
+      state_d.m1_result   = x_result;
+      state_d.m1_region   = keelson_pkg::region_of(sum);
+      state_d.m1_csr_index = x_ctrl.csr_index;
+      if (x_ctrl.store || x_ctrl.csr) begin
+        state_d.m1_wdata = x_ctrl.store ? b : a;
+      end else begin
+        state_d.m1_wdata = jump_target;
       end
     end
 
     // M1/M2
-    state_d.m2_valid = !w_trap && !m1_trap && voted.m1_valid && !m1_hold;
-    if (state_d.m2_valid) begin
-      state_d.m2_rd_write = voted.m1_rd_write;
-      state_d.m2_rd       = voted.m1_rd;
-      state_d.m2_load     = voted.m1_load;
-      state_d.m2_store    = voted.m1_store;
-      state_d.m2_pc       = voted.m1_pc;
-      state_d.m2_result   = voted.m1_result;
-    end
+    state_d.m2_valid    = !w_trap && !m1_trap && voted.m1_valid && !m1_hold;
+    state_d.m2_rd_write = voted.m1_rd_write;
+    state_d.m2_rd       = voted.m1_rd;
+    state_d.m2_load     = voted.m1_load;
+    state_d.m2_store    = voted.m1_store;
+    state_d.m2_pc       = voted.m1_pc;
+    state_d.m2_result   = voted.m1_result;
 
     // M2/M3
-    state_d.m3_valid = !w_trap && voted.m2_valid;
-    if (state_d.m3_valid) begin
-      state_d.m3_rd_write = voted.m2_rd_write;
-      state_d.m3_rd       = voted.m2_rd;
-      state_d.m3_load     = voted.m2_load;
-      state_d.m3_store    = voted.m2_store;
-      state_d.m3_pc       = voted.m2_pc;
-      state_d.m3_result   = voted.m2_result;
-    end
+    state_d.m3_valid    = !w_trap && voted.m2_valid;
+    state_d.m3_rd_write = voted.m2_rd_write;
+    state_d.m3_rd       = voted.m2_rd;
+    state_d.m3_load     = voted.m2_load;
+    state_d.m3_store    = voted.m2_store;
+    state_d.m3_pc       = voted.m2_pc;
+    state_d.m3_result   = voted.m2_result;
 
     // M3/W
     // A faulting access keeps its address in w_result for mtval.
-    state_d.w_valid = !w_trap && voted.m3_valid;
-    state_d.w_err   = state_d.w_valid && (voted.m3_load || voted.m3_store) && lsu_err_i;
-    if (state_d.w_valid) begin
-      state_d.w_rd_write = voted.m3_rd_write;
-      state_d.w_rd       = voted.m3_rd;
-      state_d.w_store    = voted.m3_store;
-      state_d.w_pc       = voted.m3_pc;
-      state_d.w_result   = (voted.m3_load && lsu_rvalid_i && !lsu_err_i) ? lsu_rdata_i : voted.m3_result;
-    end
+    state_d.w_valid    = !w_trap && voted.m3_valid;
+    state_d.w_err      = state_d.w_valid && (voted.m3_load || voted.m3_store) && lsu_err_i;
+    state_d.w_rd_write = voted.m3_rd_write;
+    state_d.w_rd       = voted.m3_rd;
+    state_d.w_store    = voted.m3_store;
+    state_d.w_pc       = voted.m3_pc;
+    state_d.w_result   = (voted.m3_load && lsu_rvalid_i && !lsu_err_i) ? lsu_rdata_i : voted.m3_result;
   end
 
   // LOADS AND STORES
