@@ -23,7 +23,6 @@ module keelson_core_muldiv
 );
 
   localparam int DIGITS  = 32 / MUL_BITS;
-  localparam int DIGIT_W = $clog2(DIGITS);
   localparam int SUM_W   = 35 + MUL_BITS;
 
   // STATE AND VOTER
@@ -58,9 +57,14 @@ module keelson_core_muldiv
 
   // MULTIPLY
   // One digit of b per cycle, shift and add. The top digit of a signed b has
-  // negative weight, so its last term is added inverted with a carry in.
+  // negative weight, so its last term is added inverted with a carry in. b enters the
+  // low register in the first cycle and moves down one digit a cycle as the product's
+  // low bits come in from the top, so the digit is always the register's lowest, with no
+  // multiplexer on the count in front of the terms (t42: the count's select through the
+  // digit, the adder and the result into M1, 1.0 ns late).
   logic                    a_signed;
   logic                    b_signed;
+  logic [31:0]             multiplier;
   logic [MUL_BITS-1:0]     digit;
   logic                    digit_negative;
   logic signed [SUM_W-1:0] multiplicand;
@@ -70,7 +74,8 @@ module keelson_core_muldiv
 
   assign a_signed       = (op_i[1:0] == 2'b01) || (op_i[1:0] == 2'b10);
   assign b_signed       = (op_i[1:0] == 2'b01);
-  assign digit          = b_i[count[DIGIT_W-1:0] * MUL_BITS +: MUL_BITS];
+  assign multiplier     = first_i ? b_i : voted.low;
+  assign digit          = multiplier[MUL_BITS-1:0];
   assign digit_negative = b_signed && (count == 6'(DIGITS - 1)) && digit[MUL_BITS-1];
   assign multiplicand   = SUM_W'($signed({a_signed && a_i[31], a_i}));
 
@@ -108,7 +113,7 @@ module keelson_core_muldiv
   assign mul_sum = $signed(mul_total[SUM_W-1:0]);
 
   assign mul_high = 34'(mul_sum >>> MUL_BITS);
-  assign mul_low  = {mul_sum[MUL_BITS-1:0], voted.low[31:MUL_BITS]};
+  assign mul_low  = {mul_sum[MUL_BITS-1:0], multiplier[31:MUL_BITS]};
 
   // DIVIDE
   // Restoring division of magnitudes, one quotient bit a cycle. The first cycle
