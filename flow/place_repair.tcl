@@ -63,6 +63,13 @@ if {$::env(PLACE_TIMING_REPAIR)} {
   repair_timing -setup -max_passes 1000 -verbose
   remove_rebuffer_chains
   legalize_repair
+
+  # THIRD REPAIR
+  # Legalizing after the second repair still cost t42 0.23 ns of WNS (-1.10 ns when repair
+  # ended, -1.33 ns legalized). A last round only resizes and swaps pins, adds no cell,
+  # and is legalized with the small moves that wider cells need.
+  repair_timing -setup -max_passes 1000 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  legalize_repair
 }
 
 source $::env(KEELSON_FLOW)/place_check.tcl
