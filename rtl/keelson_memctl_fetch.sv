@@ -74,6 +74,7 @@ module keelson_memctl_fetch (
     .word_i          (bank_word),
     .address_i       (voted_i.f3_word),
     .data_o          (fetch_rdata_o),
+    .syndrome_o      (),
     .corrected_o     (corrected),
     .uncorrectable_o (uncorrectable)
   );

@@ -110,8 +110,7 @@ module keelson_memctl_lsu (
   logic        m3_single;
   logic        m3_double;
   logic [31:0] answer;
-  logic [7:0]  answer_byte;
-  logic [15:0] answer_half;
+  logic [6:0]  m3_syndrome;
 
   // CLOCK GATE
   keelson_clock_gate u_gate_lsu (
@@ -313,20 +312,66 @@ module keelson_memctl_lsu (
     .word_i          (m3_word),
     .address_i       (voted_i.m3.word),
     .data_o          (m3_corrected),
+    .syndrome_o      (m3_syndrome),
     .corrected_o     (m3_single),
     .uncorrectable_o (m3_double)
   );
 
   // M3 ALIGNMENT
-  assign answer      = voted_i.m3.read ? m3_corrected : voted_i.data;
-  assign answer_byte = answer[8 * voted_i.m3.lane +: 8];
-  assign answer_half = voted_i.m3.lane[1] ? answer[31:16] : answer[15:0];
+  // The low half is aligned ahead of its correction: each of its bits is the bit that the
+  // size and lane bring to its place, as read, flipped where the syndrome equals that data
+  // bit's column. The compare follows the syndrome at once, so a byte or halfword and its
+  // extension no longer wait for the whole word's correction and then the lane
+  // multiplexer (t50: -1.07 ns from copy C's bank select through both into W). The upper
+  // half of a word comes corrected from the decoder.
+  logic [31:0] source;
+  logic [15:0] source_low;
+  logic [15:0] flip_low;
+  logic [15:0] answer_low;
+
+  assign answer = voted_i.m3.read ? m3_corrected : voted_i.data;
+  assign source = voted_i.m3.read ? m3_word[31:0] : voted_i.data;
+
+  always_comb begin
+    for (int place = 0; place < 16; place++) begin
+      logic [4:0] index;
+      if (voted_i.m3.size == 2'd0 && place < 8) begin
+        index = 5'(8 * voted_i.m3.lane + place);
+      end else if (voted_i.m3.size == 2'd1) begin
+        index = 5'(16 * voted_i.m3.lane[1] + place);
+      end else begin
+        index = 5'(place);
+      end
+      source_low[place] = source[index];
+      flip_low[place]   = voted_i.m3.read && (m3_syndrome == ecc39_column(int'(index)));
+    end
+  end
+
+  assign answer_low = source_low ^ flip_low;
+
+  // The extension bit is the last to settle, and one gate drove all 24 upper bits through
+  // three levels of buffers (t50: 0.56 ns). Three kit AND gates each drive eight of them,
+  // and synthesis, which merges equal logic, leaves kit cells apart.
+  logic       sign;
+  logic       keep_sign;
+  logic [2:0] extend;
+
+  assign sign      = voted_i.m3.size[0] ? answer_low[15] : answer_low[7];
+  assign keep_sign = ~voted_i.m3.zero_extend;
+
+  for (genvar group = 0; group < 3; group++) begin : g_extend
+    sg13g2_and2_1 u_extend (
+      .A (sign),
+      .B (keep_sign),
+      .X (extend[group])
+    );
+  end
 
   always_comb begin
     case (voted_i.m3.size)
-      2'd0:    lsu_rdata_o = {{24{answer_byte[7] & ~voted_i.m3.zero_extend}}, answer_byte};
-      2'd1:    lsu_rdata_o = {{16{answer_half[15] & ~voted_i.m3.zero_extend}}, answer_half};
-      default: lsu_rdata_o = answer;
+      2'd0:    lsu_rdata_o = {{8{extend[2]}}, {8{extend[1]}}, {8{extend[0]}}, answer_low[7:0]};
+      2'd1:    lsu_rdata_o = {{8{extend[2]}}, {8{extend[1]}}, answer_low};
+      default: lsu_rdata_o = {answer[31:16], answer_low};
     endcase
   end
 

@@ -3,6 +3,7 @@ module keelson_memctl_secded (
   input  logic [38:0] word_i,
   input  logic [10:0] address_i,
   output logic [31:0] data_o,
+  output logic [6:0]  syndrome_o,
   output logic        corrected_o,
   output logic        uncorrectable_o
 );
@@ -59,6 +60,7 @@ module keelson_memctl_secded (
   assign address_three = syndrome[6] & syndrome[5] & ~syndrome[4] & low_upper;
 
   assign data_o          = word_i[31:0] ^ data_flip;
+  assign syndrome_o      = syndrome;
   assign corrected_o     = (high_zero & low_odd)
                          | (high_one & ~low_odd & ~low_four)
                          | (high_two & low_one & ~address_three);

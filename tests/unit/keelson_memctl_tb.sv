@@ -733,6 +733,32 @@ module keelson_memctl_tb;
     check(value == 32'h1000_0048, $sformatf("ERROR_ADDR %h after wrong-row word", value));
     store(2'd2, 32'h1000_0048, 32'h0000_0000);
 
+    // Byte and halfword loads over a single error in each data bit: the lane that the
+    // address selects comes corrected, and so does its sign extension
+    store(2'd2, 32'h1000_0050, 32'hC3A5_5A3C);
+    word = peek(bank_of(32'h1000_0050), row_of(32'h1000_0050));
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [7:0] expected_byte;
+        expected_byte = 8'(32'hC3A5_5A3C >> (8 * lane));
+        poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word ^ (39'd1 << bit_index));
+        load_expect(2'd0, 1'b0, 32'h1000_0050 + lane, {{24{expected_byte[7]}}, expected_byte});
+        poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word ^ (39'd1 << bit_index));
+        load_expect(2'd0, 1'b1, 32'h1000_0050 + lane, {24'd0, expected_byte});
+      end
+      for (int half = 0; half < 2; half++) begin
+        logic [15:0] expected_half;
+        expected_half = 16'(32'hC3A5_5A3C >> (16 * half));
+        poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word ^ (39'd1 << bit_index));
+        load_expect(2'd1, 1'b0, 32'h1000_0050 + 2 * half, {{16{expected_half[15]}}, expected_half});
+        poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word ^ (39'd1 << bit_index));
+        load_expect(2'd1, 1'b1, 32'h1000_0050 + 2 * half, {16'd0, expected_half});
+      end
+      poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word ^ (39'd1 << bit_index));
+      load_expect(2'd2, 1'b0, 32'h1000_0050, 32'hC3A5_5A3C);
+    end
+    poke(bank_of(32'h1000_0050), row_of(32'h1000_0050), word);
+
     // Counter clear by software and by the ring
     write_register(8'h0C, 32'd0);
     settle();
