@@ -118,23 +118,20 @@ module keelson_core_pipeline
   assign x_live = voted.x_live;
 
   // X OPERANDS
-  // The one-cycle bypass from X/M1 and the load bypass from M3/W enter here.
+  // The one-cycle bypass from X/M1 and the load bypass from M3/W enter here. The bypass
+  // codes have one bit each (FWD_M1, FWD_W), so each source is gated by its own bit and
+  // no decode of the pair stands between the voter and the operand (t53: 0.4 ns of XOR,
+  // inverter and buffers ahead of the multiplexer, on the way to the branch decision).
   logic [31:0] a;
   logic [31:0] b;
   logic [31:0] operand_b;
 
-  always_comb begin
-    unique case (voted.x_fwd_a)
-      FWD_M1:  a = voted.m1_result;
-      FWD_W:   a = voted.w_result;
-      default: a = voted.x_a;
-    endcase
-    unique case (voted.x_fwd_b)
-      FWD_M1:  b = voted.m1_result;
-      FWD_W:   b = voted.w_result;
-      default: b = voted.x_b;
-    endcase
-  end
+  assign a = ({32{voted.x_fwd_a[0]}} & voted.m1_result)
+           | ({32{voted.x_fwd_a[1]}} & voted.w_result)
+           | ({32{voted.x_fwd_a == FWD_NONE}} & voted.x_a);
+  assign b = ({32{voted.x_fwd_b[0]}} & voted.m1_result)
+           | ({32{voted.x_fwd_b[1]}} & voted.w_result)
+           | ({32{voted.x_fwd_b == FWD_NONE}} & voted.x_b);
 
   assign operand_b = x_ctrl.use_imm ? voted.x_imm : b;
 
