@@ -529,3 +529,93 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 38,785 at 0.65/0.5/0.15 (t42's placement 35,244)
      - \-
      - strips of 20 um instead of 30
+   * - t46
+     - trial, not in main
+     - placement
+     - -3.36
+     - -1,002
+     - \-
+     - \-
+     - \-
+     - detectors' A xor B from copy A's voters, 92,387 logic cells; voter XOR nets 4 times longer (runs/t46_fanout_bits.rst)
+   * - t49
+     - 20ef8dd
+     - placement
+     - -1.23
+     - -475
+     - -0.35 (fast -0.75)
+     - 0
+     - \-
+     - 128,214 cells, 60.4%; W trap from its error bit, m1_access, refresh without a free cycle
+   * - t50
+     - 6a414c5
+     - placement
+     - -1.07
+     - -370
+     - -0.32 (fast -0.73)
+     - 0
+     - \-
+     - 127,581 cells, 60.5%; stage fields without their valid condition, 94,654 logic cells
+   * - t51
+     - c3d8b86's RTL, flow of aae4533
+     - placement
+     - -1.30
+     - -311
+     - -0.30 (fast -0.72)
+     - 0
+     - \-
+     - 127,747 cells, 60.7%; a third repair that only resizes
+   * - t52
+     - trial, not in main
+     - placement, stopped after the first repair
+     - -1.49
+     - -1,396
+     - \-
+     - \-
+     - \-
+     - balanced fanout trees in place of placement's ladders (t42 at that point: -1.39, -755)
+   * - t53
+     - 4e2accd
+     - placement
+     - -0.88
+     - -154
+     - -0.34 (fast -0.74)
+     - 0
+     - \-
+     - 126,638 cells, 60.3%; the multiplier's digit from the low register, 94,772 logic cells
+   * - t54
+     - aae4533
+     - placement
+     - -0.98
+     - -95
+     - -0.34 (fast -0.74)
+     - 0
+     - \-
+     - 126,638 cells, 60.5%; t53 with the third repair
+   * - t55
+     - trial, not in main alone
+     - placement
+     - -1.13
+     - -292
+     - \-
+     - \-
+     - \-
+     - t54 with three kit AND gates for the load's extension bits
+   * - t56
+     - 4955fca
+     - placement
+     - -1.73
+     - -162
+     - \-
+     - \-
+     - \-
+     - t55 with the low half of a load aligned ahead of its correction; load data into W -0.49 ns
+   * - t57
+     - 45fd322
+     - placement
+     - -0.96
+     - -113
+     - -0.32 (fast -0.72)
+     - 3
+     - \-
+     - 127,820 cells, 60.7%; X's bypass sources gated by one code bit each, 95,402 logic cells (runs/t46_fanout_bits.rst)

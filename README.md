@@ -10,7 +10,7 @@ external SRAM and PROM bus with check bits, SPI boot, timer, watchdog, two UARTs
 a register ring for the disagreement counters and a JTAG TAP with memory BIST, on 77
 pads.
 
-![Placed layout of t42, RTL of c3d8b86 with the flow of e71992f](runs/layout.png)
+![Placed layout of t57, the tree of commit 45fd322](runs/layout.png)
 
 ## Status
 
@@ -68,7 +68,23 @@ check fails twelve skew and window items on that tree (runs/t41_late_inputs.rst)
 runs/t38_band_sets.rst), and kit multiplexers that take the ALU sum, the MUL/DIV result
 or the load data last gained nothing over t42 (t41, t43, t44). Strips of 20 um in
 place of 30 raised the probe's overflow on the placement from 35,244 to 38,785 (t45), so
-none of these is in main. RTL
+none of these is in main. On t42 the worst path to 361 of the 1,401 violating endpoints
+started at W's valid bit, which reached the pipeline through buffer ladders that
+timing-driven placement builds for fanout. Since 20ef8dd the W trap is W's error bit
+alone, M1's request to the memory controller leaves through one registered bit and the
+register-bank refresh no longer waits for a cycle free of write-back; since 6a414c5 the
+fields of M1 to W load without their valid condition; since 4e2accd the multiplier
+takes its digit from the low register instead of a multiplexer on the step count; since
+aae4533 placement ends with a third repair that only resizes; since 4955fca a byte or
+halfword load is aligned ahead of its correction, each bit flipped by a compare of the
+syndrome with its column; and since 45fd322 X's bypass sources are gated by one code bit
+each. t57, the tree of 45fd322, places at -0.96 ns (TNS -113 ns, 496 violating
+endpoints), 0.58 ns short of the target, led by the branch decision in X (-0.96 ns),
+core fetch (-0.88 ns) and the register bank's refresh through port 0 (-0.84 ns); the load
+data into W is at -0.44 ns (runs/t46_fanout_bits.rst). Taking the detectors' A xor B from
+copy A's voters saved 3,148 cells but lengthened every voter XOR net of copy A and placed
+at -3.36 ns (t46), and balanced fanout trees in place of placement's ladders were worse
+before repair (t52), so neither is in main. RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
 their run or commit; the run records are in `runs/`.
 
@@ -80,11 +96,11 @@ their run or commit; the run records are in `runs/`.
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 with one proved equivalent, 19 of 20 (two survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants` on the RTL and tests of c3d8b86; earlier draws from 01c5e79 to 3180294 |
 | Coverage | 90% lines and branches | lines 98.5%, branches 97.3% | `signoff --only coverage`, RTL of c3d8b86 |
-| Size | at most 96,000 logic cells | 95,535 (planned 32,000) | synthesis of t36 (RTL of c3d8b86, runs/t32_voter_order.rst); 95,619 at 95238af (t31), 95,426 at 5defb1f (t24) |
-| Starting utilization | 52% | 51.9% (core 2,880 x 1,583.82 um, die 3,618.00 x 2,324.70 um, 8.41 mm2) | outline of t36's netlist (RTL of c3d8b86), CI; 2,880 x 1,580.04 um core at 2cfa8fb |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -1.33 ns (TNS -571 ns); -1.50 ns with the flow of 550e97d (t37), -1.64 ns at 80336bf (t36), -2.14 ns at 95238af (t31), -2.53 ns at 5defb1f (t24) | t42 (RTL of c3d8b86, flow of e71992f, runs/t41_late_inputs.rst) |
-| Hold, placed | 0 | -0.30 ns slow, -0.72 ns fast (no hold repair before the tree) | t42 (place report); -0.33 and -0.74 ns in t37, -0.27 and -0.71 ns in t24 |
-| Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t42, t37, t36), 25,291 at 0.3 (t20); 0 and 19,362 (t19); 8 and 39,575 (t12) | t42, t37 and t36 (place reports), t20, t19, t12 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
+| Size | at most 96,000 logic cells | 95,402 (planned 32,000) | synthesis of t57 (tree of 45fd322, runs/t46_fanout_bits.rst); 95,535 at c3d8b86 (t36), 95,619 at 95238af (t31) |
+| Starting utilization | 52% | 52.0% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of t57's netlist (tree of 45fd322); 51.9% and a 1,583.82 um core at c3d8b86 (t36) |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.96 ns (TNS -113 ns); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t57 (tree of 45fd322, runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
+| Hold, placed | 0 | -0.32 ns slow, -0.72 ns fast (no hold repair before the tree) | t57 (place report); -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
+| Global-route overflow at placement | 0 | fail: 3 at the platform's adjustment of 0.05 (t57, three congested gcells); 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, exceptions 3, sdc 31 items) | CI rehearsals of e71992f (22 min), 80336bf and 550e97d (19 min each) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
@@ -104,25 +120,30 @@ their run or commit; the run records are in `runs/`.
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
 | Every sign-off check, three modes and corners | SIGNOFF PASS | SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
 
-The size check passes with 465 cells to spare (t36), so the next RTL change must pay
+The size check passes with 598 cells to spare (t57), so the next RTL change must pay
 for its own cells.
 
 ## Open
 
-- Timing now (t42, RTL of c3d8b86, flow of e71992f): WNS -1.33 ns, TNS -571 ns over
-  1,401 endpoints. Load data into W leads (-1.33 ns, 101 endpoints), then the pipeline's
-  own paths (-1.14), the request to the macros (-1.10), core fetch into D/X (-0.99) and
-  MUL into X (-0.98); 695 endpoints run from copy C into A and carry its 1.0 ns offset.
-  On the worst path copy C's M3 bank select leaves A's voter at 1.84 ns, the bank
-  multiplexer at 3.14 ns and a series of five XNORs of the syndrome at 4.63 ns, and the
-  corrected, aligned word reaches W at 8.22 ns against 6.89 ns required. The request to
-  the macros passes sixteen gates of the memory controller's arbitration between the
-  voted M1 state and a bank's enable voter. The SEC-DED check and correction and the
-  arbitration are the next RTL work; both need cells, and the size limit leaves 465. A
-  W address register for mtval (t33, 441 cells) and a second W cycle for the load
-  correction (t22l, 697 cells) were over it. The disagreement detectors' A xor B of every flop
-  bit (about 2,600 cells) repeats the XOR that each copy's voter already forms; sharing
-  it is not tried (runs/t41_late_inputs.rst, runs/t32_voter_order.rst).
+- Timing now (t57, the tree of 45fd322): WNS -0.96 ns, TNS -113 ns over 496 endpoints.
+  The pipeline's own paths lead (-0.96 ns, 112 endpoints): copy B's bypass code through
+  the operand multiplexer, the adder's sum, the branch condition and the redirect into
+  X's live bit, the redirect and the target. Then core fetch from the memory controller's
+  fetch answer (-0.88 ns, 120), the register bank's refresh state through port 0's
+  address and read multiplexer (-0.84 ns, 25), zero-fill into the macros (-0.70 ns) and
+  core fetch into D/X (-0.51 ns); the load data into W is at -0.44 ns. Legalization after
+  each repair costs 0.1 to 0.85 ns of WNS (t56: -0.79 ns when its second repair ended,
+  -1.64 ns legalized), and placements of netlists a few cells apart land up to 0.8 ns
+  apart (t54 and t55), so a change worth less than that is not resolved by one
+  placement. Placement's buffer ladders (each buffer seven loads and the next buffer)
+  stay, since balanced trees (t52) and the resizer's gain-based buffering (a probe) were
+  both worse before repair. The size limit leaves 598 cells (runs/t46_fanout_bits.rst).
+- Timing (t42, RTL of c3d8b86): WNS -1.33 ns over 1,401 endpoints, led by the load data
+  into W (copy C's M3 bank select, the bank multiplexer, the syndrome, correction and
+  alignment, 8.22 ns against 6.89 ns required) and the paths from W's valid bit; the
+  disagreement detectors' A xor B taken from copy A's voters (t46) saved 3,148 cells and
+  placed at -3.36 ns, since each voter XOR then also drove a detector gate in a strip
+  (runs/t41_late_inputs.rst, runs/t46_fanout_bits.rst).
 - Timing (t12 to t24): the worst groups of t19 were load data into W, core fetch into D,
   X into the redirect target and the CSRs, memory-controller fetch and the voted request
   to the macros, between -2.6 and -2.9 ns, each crossing from copy C, which launches
