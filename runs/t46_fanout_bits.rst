@@ -149,5 +149,9 @@ What is open
   first repair ended, -1.16 ns legalized; t56: -0.79 and -1.64 ns after the second), and
   placements of netlists a few cells apart land up to 0.8 ns apart (t54 and t55), so a
   change worth less than that is not resolved by one placement.
+- The congestion probe (0.65 on Metal2, 0.5 on Metal3, 0.15 above, five rounds) on the
+  placements: t42 35,244, t50 34,143, t51 36,546, t53 32,765, t54 32,870 and t57 44,872
+  (39,873 in the bands). Which of t55 to t57's changes, or which placement, raised t57's
+  is not analysed; detailed routing stays on hold.
 - Placement's buffer ladders stay: balanced trees (t52) and gain-based buffering (probe)
   were both worse before timing repair.

@@ -94,14 +94,14 @@ their run or commit; the run records are in `runs/`.
 | Dependent ALU instructions | CPI at most 1.0 | 1.0 | bench `workload` |
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 with one proved equivalent, 19 of 20 (two survivors, which no input can show; the test plan gives each reason) | `signoff --only mutants` on the RTL and tests of c3d8b86; earlier draws from 01c5e79 to 3180294 |
-| Coverage | 90% lines and branches | lines 98.5%, branches 97.3% | `signoff --only coverage`, RTL of c3d8b86 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors, the two that the test plan lists, which no input can show) | `signoff --only mutants` in the CI rehearsal of 45fd322 (also at aae4533); earlier draws from 01c5e79 to c3d8b86 |
+| Coverage | 90% lines and branches | lines 97.2%, branches 96.7% | `signoff --only coverage` in the CI rehearsal of 45fd322; 98.5% and 97.3% at c3d8b86 |
 | Size | at most 96,000 logic cells | 95,402 (planned 32,000) | synthesis of t57 (tree of 45fd322, runs/t46_fanout_bits.rst); 95,535 at c3d8b86 (t36), 95,619 at 95238af (t31) |
 | Starting utilization | 52% | 52.0% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of t57's netlist (tree of 45fd322); 51.9% and a 1,583.82 um core at c3d8b86 (t36) |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.96 ns (TNS -113 ns); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t57 (tree of 45fd322, runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
 | Hold, placed | 0 | -0.32 ns slow, -0.72 ns fast (no hold repair before the tree) | t57 (place report); -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
 | Global-route overflow at placement | 0 | fail: 3 at the platform's adjustment of 0.05 (t57, three congested gcells); 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, exceptions 3, sdc 31 items) | CI rehearsals of e71992f (22 min), 80336bf and 550e97d (19 min each) |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 45fd322 (19 min 23 s, clean clone, empty HOME); e71992f (22 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
@@ -137,7 +137,10 @@ for its own cells.
   apart (t54 and t55), so a change worth less than that is not resolved by one
   placement. Placement's buffer ladders (each buffer seven loads and the next buffer)
   stay, since balanced trees (t52) and the resizer's gain-based buffering (a probe) were
-  both worse before repair. The size limit leaves 598 cells (runs/t46_fanout_bits.rst).
+  both worse before repair. The size limit leaves 598 cells. The congestion probe (0.65
+  on Metal2, 0.5 on Metal3, 0.15 above) overflows by 44,872 on t57's placement, 39,873 of
+  it in the bands, against 32,870 on t54's and 35,244 on t42's; which of t55 to t57's
+  changes, or which placement, raised it is not analysed (runs/t46_fanout_bits.rst).
 - Timing (t42, RTL of c3d8b86): WNS -1.33 ns over 1,401 endpoints, led by the load data
   into W (copy C's M3 bank select, the bank multiplexer, the syndrome, correction and
   alignment, 8.22 ns against 6.89 ns required) and the paths from W's valid bit; the
