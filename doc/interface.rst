@@ -406,7 +406,8 @@ Memory control, base 0x4000_0600
      - 4:0 RW k, 8 RW enable
      - k = 12, enable = 1
      - The scrubbers read one word every 2^k cycles from one shared interval counter
-       (IMEM first when both are due); k outside 4 to 20 is clamped to the nearer limit
+       (IMEM first when both are due, and DMEM waits while IMEM waits for its bank); k
+       outside 4 to 20 is clamped to the nearer limit
    * - 0x04
      - IMEM_CORRECTED
      - 15:0 RO, write clears

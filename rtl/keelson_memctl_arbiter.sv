@@ -124,6 +124,9 @@ module keelson_memctl_arbiter (
   end
 
   // The scrubbers read through the load/store decoder, so only in a cycle that leaves it free.
+  // The DMEM scrubber also waits while the IMEM scrubber wants to read, even if the IMEM
+  // bank is taken, so that neither zero-fill nor fetch reaches the DMEM enables through
+  // the IMEM grants (t57: zero-fill's busy bit into a DMEM bank's enable, 0.7 ns late).
   assign scrub_slot = ~lsu_slot_taken_i;
 
   // IMEM BANKS
@@ -180,7 +183,7 @@ module keelson_memctl_arbiter (
     assign lock       = lsu_lock_i & lsu_dmem_i & (lsu_bank_i[1:0] == 2'(bank));
     assign scrub_free = (dmem_scrub_position_i[1:0] == 2'(bank)) & ~primary & ~lock;
 
-    assign dmem_scrub_read_sel[bank]  = scrub_free & dmem_scrub_read_i & scrub_slot & ~imem_scrub_read_gnt_o;
+    assign dmem_scrub_read_sel[bank]  = scrub_free & dmem_scrub_read_i & scrub_slot & ~imem_scrub_read_i;
     assign dmem_scrub_write_sel[bank] = scrub_free & scrub_write & dmem_scrub_write_i;
 
     assign bank_men_o[INDEX] = primary | dmem_scrub_read_sel[bank] | dmem_scrub_write_sel[bank];
