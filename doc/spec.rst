@@ -407,6 +407,11 @@ four cycles from load to use; the rule applies to store data too. A MUL or DIV w
 operand comes from the instruction directly ahead, or from a load then in M3, issues one
 cycle later, so a chain of dependent MULs takes 32 / ``MUL_BITS`` + 1 cycles each.
 
+The multiply and divide state is loaded as the instruction enters X, with b in the low
+register and the high register, step count and done flag cleared, so every multiply
+cycle in X is the same step on the voted state. Only a divide reads X's first-cycle
+flag, to take the magnitude of its dividend.
+
 The register-bank refresh reads its entry through port 0 in the cycle after the tick,
 whether or not W writes back in that cycle, which stalls D for that cycle only if D reads
 rs1. The voted value is kept in a register and written back in a later cycle with no

@@ -132,6 +132,9 @@ module keelson_core
   // PIPELINE
   logic        md_active;
   logic        md_first;
+  logic        md_waiting;
+  logic        md_issue;
+  logic [31:0] md_issue_b;
   logic [2:0]  md_op;
   logic [31:0] md_a;
   logic [31:0] md_b;
@@ -192,6 +195,9 @@ module keelson_core
     .rf_wdata_o        (rf_wdata),
     .md_active_o       (md_active),
     .md_first_o        (md_first),
+    .md_waiting_o      (md_waiting),
+    .md_issue_o        (md_issue),
+    .md_issue_b_o      (md_issue_b),
     .md_op_o           (md_op),
     .md_a_o            (md_a),
     .md_b_o            (md_b),
@@ -247,6 +253,9 @@ module keelson_core
     .peer1_i   (peer1_i[MULDIV_LSB +: MULDIV_W]),
     .active_i  (md_active),
     .first_i   (md_first),
+    .waiting_i (md_waiting),
+    .issue_i   (md_issue),
+    .issue_b_i (md_issue_b),
     .op_i      (md_op),
     .a_i       (md_a),
     .b_i       (md_b),

@@ -13,8 +13,11 @@ module keelson_core_muldiv
   input  logic [MULDIV_W-1:0] peer0_i,
   input  logic [MULDIV_W-1:0] peer1_i,
 
-  input  logic                active_i,  // a multiply or divide is in X
-  input  logic                first_i,   // its first cycle in X
+  input  logic                active_i,   // a multiply or divide is in X
+  input  logic                first_i,    // its first cycle in X
+  input  logic                waiting_i,  // a multiply or divide is in D
+  input  logic                issue_i,    // D issues it into X
+  input  logic [31:0]         issue_b_i,  // the b operand that X takes with it
   input  logic [2:0]          op_i,
   input  logic [31:0]         a_i,
   input  logic [31:0]         b_i,
@@ -51,20 +54,21 @@ module keelson_core_muldiv
   logic       last;
 
   assign divide = op_i[2];
-  assign count  = first_i ? 6'd0 : voted.count;
-  assign done   = voted.done && !first_i;
+  assign count  = voted.count;
+  assign done   = voted.done;
   assign last   = divide ? (count == 6'd32) : (count == 6'(DIGITS - 1));
 
   // MULTIPLY
   // One digit of b per cycle, shift and add. The top digit of a signed b has
   // negative weight, so its last term is added inverted with a carry in. b enters the
-  // low register in the first cycle and moves down one digit a cycle as the product's
-  // low bits come in from the top, so the digit is always the register's lowest, with no
+  // low register as D issues and moves down one digit a cycle as the product's low bits
+  // come in from the top, so the digit is always the register's lowest, with no
   // multiplexer on the count in front of the terms (t42: the count's select through the
-  // digit, the adder and the result into M1, 1.0 ns late).
+  // digit, the adder and the result into M1, 1.0 ns late). The first cycle in X is an
+  // ordinary step on the loaded state, which keeps X's first-cycle flag and its fanout
+  // off this path.
   logic                    a_signed;
   logic                    b_signed;
-  logic [31:0]             multiplier;
   logic [MUL_BITS-1:0]     digit;
   logic                    digit_negative;
   logic signed [SUM_W-1:0] multiplicand;
@@ -74,8 +78,7 @@ module keelson_core_muldiv
 
   assign a_signed       = (op_i[1:0] == 2'b01) || (op_i[1:0] == 2'b10);
   assign b_signed       = (op_i[1:0] == 2'b01);
-  assign multiplier     = first_i ? b_i : voted.low;
-  assign digit          = multiplier[MUL_BITS-1:0];
+  assign digit          = voted.low[MUL_BITS-1:0];
   assign digit_negative = b_signed && (count == 6'(DIGITS - 1)) && digit[MUL_BITS-1];
   assign multiplicand   = SUM_W'($signed({a_signed && a_i[31], a_i}));
 
@@ -86,7 +89,7 @@ module keelson_core_muldiv
   logic [SUM_W:0]   mul_total;
 
   always_comb begin
-    save_sum   = first_i ? '0 : SUM_W'($signed(voted.high));
+    save_sum   = SUM_W'($signed(voted.high));
     save_carry = '0;
     for (int i = 0; i < MUL_BITS; i++) begin
       logic [SUM_W-1:0] term;
@@ -113,7 +116,7 @@ module keelson_core_muldiv
   assign mul_sum = $signed(mul_total[SUM_W-1:0]);
 
   assign mul_high = 34'(mul_sum >>> MUL_BITS);
-  assign mul_low  = {mul_sum[MUL_BITS-1:0], multiplier[31:MUL_BITS]};
+  assign mul_low  = {mul_sum[MUL_BITS-1:0], voted.low[31:MUL_BITS]};
 
   // DIVIDE
   // Restoring division of magnitudes, one quotient bit a cycle. The first cycle
@@ -175,9 +178,16 @@ module keelson_core_muldiv
   assign signed_result = negate ? negated : magnitude;
 
   // NEXT STATE
+  // The load for the next instruction wins over the last step of the one leaving X,
+  // whose result has already been taken from that step.
   always_comb begin
     state_d = voted;
-    if (!done) begin
+    if (issue_i) begin
+      state_d.high  = '0;
+      state_d.low   = issue_b_i;
+      state_d.count = '0;
+      state_d.done  = 1'b0;
+    end else if (!done) begin
       state_d.count = count + 6'd1;
       state_d.done  = last;
       if (!divide) begin
@@ -210,10 +220,12 @@ module keelson_core_muldiv
   assign result_o = divide ? signed_result : mul_result;
 
   // CLOCK GATE
+  // The gate opens in every cycle that a multiply or divide waits in D, because the issue
+  // follows the advance of X and a gate enable is taken from voted state.
   logic gate_en;
   logic gclk;
 
-  assign gate_en = refresh_i || active_i;
+  assign gate_en = refresh_i || active_i || waiting_i;
 
   keelson_clock_gate u_gate_muldiv (
     .clk_i     (clk_i),

@@ -39,6 +39,9 @@ module keelson_core_pipeline
   // multiply and divide
   output logic              md_active_o,
   output logic              md_first_o,
+  output logic              md_waiting_o,
+  output logic              md_issue_o,
+  output logic [31:0]       md_issue_b_o,
   output logic [2:0]        md_op_o,
   output logic [31:0]       md_a_o,
   output logic [31:0]       md_b_o,
@@ -494,6 +497,12 @@ module keelson_core_pipeline
   end
 
   assign d_b = d_ctrl.b_next_pc ? d_next_pc : operand_value[1];
+
+  // MULTIPLY AND DIVIDE ISSUE
+  // The unit's state loads with b as the instruction enters X.
+  assign md_waiting_o = d_valid && d_muldiv;
+  assign md_issue_o   = d_issue && d_muldiv;
+  assign md_issue_b_o = d_b;
 
   // NEXT STATE
   always_comb begin
