@@ -203,7 +203,10 @@ Data, ``keelson_core`` to ``keelson_memctl``:
    * - ``lsu_region_o``
      - core out
      - Region of the address (IMEM, DMEM, external memory, peripherals, memory
-       controller registers), decoded in X from the address sum and carried in M1
+       controller registers), decoded in X and carried in M1. X compares the upper bits
+       of the base register for each step of -1, 0 or +1 that the immediate can make on
+       bits 31:11, and the carry into bit 11 and the immediate's sign select one, so the
+       decode does not wait for the 32-bit sum
    * - ``lsu_status_i``, ``xbus_done_i``
      - core in
      - The controller's voted read-modify-write phases, bank read in M2 or M3, zero-fill

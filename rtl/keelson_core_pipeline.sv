@@ -190,6 +190,15 @@ module keelson_core_pipeline
     mem_misaligned = mem_misaligned && (x_ctrl.load || x_ctrl.store);
   end
 
+  // ADDRESS REGION
+  // Decoded from the bypassed base and the immediate rather than from the sum, which put
+  // the B bypass, the 32-bit carry and the region compares in series (placed at -0.89 ns).
+  // For an instruction other than a load or store the value is not the sum's region,
+  // and nothing reads it then.
+  keelson_pkg::region_t x_region;
+
+  assign x_region = keelson_pkg::region_of_offset(a, voted.x_imm[11:0]);
+
   // TRAPS AND STALLS
   // An access fault reported in M3 is taken one cycle later, from W, and wins over M1
   // and X. A misaligned target or address is registered with its instruction into M1 and
@@ -576,7 +585,7 @@ module keelson_core_pipeline
       state_d.m1_unsigned = x_ctrl.funct3[2];
       state_d.m1_pc       = voted.x_pc;
       state_d.m1_result   = x_result;
-      state_d.m1_region   = keelson_pkg::region_of(sum);
+      state_d.m1_region   = x_region;
       state_d.m1_csr_index = x_ctrl.csr_index;
       if (x_ctrl.store || x_ctrl.csr) begin
         state_d.m1_wdata = x_ctrl.store ? b : a;

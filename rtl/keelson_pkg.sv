@@ -51,6 +51,58 @@ package keelson_pkg;
     return region;
   endfunction
 
+  // Upper field against a constant after a step of -1, 0 and +1 on bits 31:11, returned
+  // as {+1, 0, -1}. The field starts low_bit above bit 11, and value holds the constant's
+  // bits 31:11.
+  function automatic logic [2:0] field_match(input logic [20:0] upper, input int low_bit,
+                                             input logic [20:0] value);
+    logic [20:0] mask;
+    logic [20:0] step;
+    logic        below_ones;
+    logic        below_zeros;
+    logic        same;
+    logic        from_below;
+    logic        from_above;
+    mask        = ~21'd0 << low_bit;
+    step        = 21'd1 << low_bit;
+    below_ones  = &(upper | mask);
+    below_zeros = ~|(upper & ~mask);
+    same        = (upper & mask) == (value & mask);
+    from_below  = (upper & mask) == ((value - step) & mask);
+    from_above  = (upper & mask) == ((value + step) & mask);
+    return {below_ones ? from_below : same, same, below_zeros ? from_above : same};
+  endfunction
+
+  // Region of base + offset for a sign-extended 12-bit offset, equal to region_of of the
+  // sum. Bits 31:11 of the sum are those of the base plus the carry into bit 11 less the
+  // sign. Each upper compare is made on the base for all three steps and the carry picks
+  // one, which keeps the decode off the 32-bit sum.
+  function automatic region_t region_of_offset(input logic [31:0] base, input logic [11:0] offset);
+    region_t     region;
+    logic [11:0] low;
+    logic        carry;
+    logic        sign;
+    logic [2:0]  imem;
+    logic [2:0]  dmem;
+    logic [2:0]  xmem;
+    logic [2:0]  periph;
+    low    = {1'b0, base[10:0]} + {1'b0, offset[10:0]};
+    carry  = low[11];
+    sign   = offset[11];
+    imem   = field_match(base[31:11], 2, IMEM_BASE[31:11]);
+    dmem   = field_match(base[31:11], 1, DMEM_BASE[31:11]);
+    xmem   = field_match(base[31:11], 10, PROM_BASE[31:11]) | field_match(base[31:11], 10, SRAM_BASE[31:11]);
+    periph = field_match(base[31:11], 0, PERIPH_BASE[31:11]);
+
+    // select by the step
+    region.imem   = carry ? (sign ? imem[1] : imem[2]) : (sign ? imem[0] : imem[1]);
+    region.dmem   = carry ? (sign ? dmem[1] : dmem[2]) : (sign ? dmem[0] : dmem[1]);
+    region.xmem   = carry ? (sign ? xmem[1] : xmem[2]) : (sign ? xmem[0] : xmem[1]);
+    region.periph = carry ? (sign ? periph[1] : periph[2]) : (sign ? periph[0] : periph[1]);
+    region.own    = region.periph & (low[10:8] == MEMCTL_OFFSET[10:8]);
+    return region;
+  endfunction
+
   localparam logic [31:0] SYS_ID_VALUE  = 32'h4B45_4C31;
   localparam logic [31:0] BOOT_MAGIC    = 32'h4B45_4C53;
   localparam logic [31:0] WDOG_KEY      = 32'h0000_A5C3;

@@ -687,6 +687,18 @@ module keelson_core_tb;
     end
   end
 
+  // REGION OF AN ACCESS
+  // The region that X decodes from the base and the immediate must be that of the address.
+  for (genvar c = 0; c < 3; c++) begin : g_region_check
+    always @(posedge clk) begin
+      if (lsu_req[c] && (lsu_region[c] !== keelson_pkg::region_of(lsu_addr[c]))) begin
+        $display("ERROR cycle %0d copy %0d: region %05b for address %08h, expected %05b", cycle, c,
+                 lsu_region[c], lsu_addr[c], keelson_pkg::region_of(lsu_addr[c]));
+        errors++;
+      end
+    end
+  end
+
   // TRACE
   logic trace;
 
@@ -1369,6 +1381,38 @@ module keelson_core_tb;
     check("fence.i refetch", dmem_word(0), 32'd42);
   endtask
 
+  // Loads and stores that reach a region across bit 11 with a negative or positive
+  // immediate, their bases taken from the bypass. The completion store comes from above
+  // the peripheral block.
+  task automatic test_region_offsets();
+    clear_memories();
+    {dmem[12'hFF3], dmem[12'hFF2], dmem[12'hFF1], dmem[12'hFF0]} = 32'h1234_5678;
+    {dmem[12'h013], dmem[12'h012], dmem[12'h011], dmem[12'h010]} = DMEM_BASE + 32'h1010;
+    asm_pc = 0;
+    li(1, DMEM_BASE + 32'h1010);
+    emit(lw(2, 1, -32));                              // DMEM from above
+    li(3, DMEM_BASE - 32'h7E0);
+    emit(sw(2, 3, 32'h7E4));                          // DMEM from below
+    li(4, 32'h0000_2010);
+    emit(lw(5, 4, -32));                              // IMEM from above
+    emit(sw(5, 3, 32'h7E8));
+    li(6, 32'hFFFF_F810);
+    emit(lw(7, 6, 32'h7F0));                          // IMEM from below, across zero
+    emit(sw(7, 3, 32'h7EC));
+    emit(lw(8, 3, 32'h7F0));
+    emit(lw(9, 8, -32));                              // base from the load ahead
+    emit(sw(9, 3, 32'h7F4));
+    li(13, TEST_DONE + 32'h800);
+    emit(sw(0, 13, -32'h800));                        // done, from above the peripherals
+    emit(j_type(0, 0));
+    start();
+    wait_done("region offsets", 1000);
+    check("region DMEM from above", dmem_word(4), 32'h1234_5678);
+    check("region IMEM from above", dmem_word(8), 32'h0000_0013);
+    check("region IMEM across zero", dmem_word(12), imem[0]);
+    check("region from a loaded base", dmem_word(20), 32'h1234_5678);
+  endtask
+
   // The instruction behind each taken branch, jump or mret reaches X with the registered
   // redirect and must leave no trace: no register, CSR or memory write, no load, no trap,
   // no retirement. A branch held in X behind a byte store stays live while it waits. The
@@ -1542,6 +1586,7 @@ module keelson_core_tb;
 
     test_interrupts();
     test_fencei();
+    test_region_offsets();
     test_wrong_path();
     test_imprecise();
     test_loop();
