@@ -404,6 +404,13 @@ decoder's for every instruction that decodes without an exception. An illegal
 instruction may therefore wait in D for a source that the decoder would drop, and then
 traps as usual.
 
+The voted read value is the latest input of D, since it comes through the read
+multiplexer and the next copy's port voter. D therefore forms every other operand source
+(an older result, zero, the PC, an immediate, or the operand that a held X keeps) into one
+value and one select for each of the D/X operand registers, and the read value passes a
+single multiplexer into them. When it passed the whole bypass priority, paths from the
+read address were 0.84 ns late (t57).
+
 D holds a consumer of a load while the load is in X, M1 or M2, not for a fixed count, so
 a load held in M1 by a bus access keeps its consumer waiting. With no holds this gives
 four cycles from load to use; the rule applies to store data too. A MUL or DIV whose

@@ -389,9 +389,10 @@ module keelson_core_pipeline
   logic [1:0][3:0]  source;
   logic [1:0]       source_used;
   logic [1:0][31:0] bank_value;
+  logic [1:0]       bank_used;     // the operand is the bank value
+  logic [1:0][31:0] older_value;   // an older result, or zero
   logic [1:0]       operand_stall;
   logic [1:0][1:0]  operand_fwd;
-  logic [1:0][31:0] operand_value;
 
   // The hazard check takes the registered source fields and use flags of the head, so
   // the decoder stays off the path to the buffer pop.
@@ -409,6 +410,7 @@ module keelson_core_pipeline
       logic hit_m2;
       logic hit_m3;
       logic hit_w;
+      logic zero;
 
       hit_x  = x_live && x_ctrl.rd_write && (x_ctrl.rd == source[i]);
       hit_m1 = voted.m1_valid && voted.m1_rd_write && (voted.m1_rd == source[i]);
@@ -416,27 +418,38 @@ module keelson_core_pipeline
       hit_m3 = voted.m3_valid && voted.m3_rd_write && (voted.m3_rd == source[i]);
       hit_w  = voted.w_valid && voted.w_rd_write && (voted.w_rd == source[i]);
 
+      zero = !source_used[i] || (source[i] == 4'd0);
+
+      bank_used[i] = !zero && (hit_x || !(hit_m1 || hit_m2 || hit_m3 || hit_w));
+
       operand_stall[i] = 1'b0;
       operand_fwd[i]   = FWD_NONE;
-      operand_value[i] = bank_value[i];
 
-      if (!source_used[i] || (source[i] == 4'd0)) begin
-        operand_value[i] = '0;
-      end else if (hit_x) begin
-        operand_stall[i] = x_ctrl.load || d_muldiv;
-        operand_fwd[i]   = FWD_M1;
+      if (!zero) begin
+        if (hit_x) begin
+          operand_stall[i] = x_ctrl.load || d_muldiv;
+          operand_fwd[i]   = FWD_M1;
+        end else if (hit_m1) begin
+          operand_stall[i] = voted.m1_load;
+        end else if (hit_m2) begin
+          operand_stall[i] = voted.m2_load;
+        end else if (hit_m3) begin
+          operand_stall[i] = voted.m3_load && d_muldiv;
+          operand_fwd[i]   = voted.m3_load ? FWD_W : FWD_NONE;
+        end
+      end
+
+      // a hit in X and no hit at all both take the bank value, so W's result is the default
+      if (zero) begin
+        older_value[i] = '0;
       end else if (hit_m1) begin
-        operand_stall[i] = voted.m1_load;
-        operand_value[i] = voted.m1_result;
+        older_value[i] = voted.m1_result;
       end else if (hit_m2) begin
-        operand_stall[i] = voted.m2_load;
-        operand_value[i] = voted.m2_result;
+        older_value[i] = voted.m2_result;
       end else if (hit_m3) begin
-        operand_stall[i] = voted.m3_load && d_muldiv;
-        operand_fwd[i]   = voted.m3_load ? FWD_W : FWD_NONE;
-        operand_value[i] = voted.m3_result;
-      end else if (hit_w) begin
-        operand_value[i] = voted.w_result;
+        older_value[i] = voted.m3_result;
+      end else begin
+        older_value[i] = voted.w_result;
       end
     end
   end
@@ -496,7 +509,7 @@ module keelson_core_pipeline
       A_PC:    d_a = d_pc;
       A_ZERO:  d_a = '0;
       A_UIMM:  d_a = {27'd0, head_i[19:15]};
-      default: d_a = operand_value[0];
+      default: d_a = older_value[0];
     endcase
     unique case (d_ctrl.imm_sel)
       IMM_TARGET: d_imm = d_target;
@@ -505,7 +518,21 @@ module keelson_core_pipeline
     endcase
   end
 
-  assign d_b = d_ctrl.b_next_pc ? d_next_pc : operand_value[1];
+  assign d_b = d_ctrl.b_next_pc ? d_next_pc : older_value[1];
+
+  // D/X OPERANDS
+  // Every source but the bank, X's hold among them, is merged into one early value and one
+  // select for each register, kept as wires of their own, so that the bank value passes a
+  // single multiplexer into x_a and x_b. It is the latest input of D (t57: 0.84 ns late
+  // from the refresh state through port 0's address, the read multiplexer and the next
+  // copy's port voter, then the whole bypass priority).
+  (* keep *) logic [1:0]       operand_from_bank;
+  (* keep *) logic [1:0][31:0] operand_early;
+
+  assign operand_from_bank[0] = d_take && (d_ctrl.a_sel == A_RS1) && bank_used[0];
+  assign operand_from_bank[1] = d_take && !d_ctrl.b_next_pc && bank_used[1];
+  assign operand_early[0]     = d_take ? d_a : (x_free ? voted.x_a : a);
+  assign operand_early[1]     = d_take ? d_b : (x_free ? voted.x_b : b);
 
   // MULTIPLY AND DIVIDE ISSUE
   // The unit's state loads with b as the instruction enters X.
@@ -534,21 +561,19 @@ module keelson_core_pipeline
       if (d_take) begin
         state_d.x_first = 1'b1;
         state_d.x_pc    = decode_pc_i[12:2];
-        state_d.x_a     = d_a;
-        state_d.x_b     = d_b;
         state_d.x_imm   = d_imm;
         state_d.x_fwd_a = (d_ctrl.a_sel == A_RS1) ? operand_fwd[0] : FWD_NONE;
         state_d.x_fwd_b = d_ctrl.b_next_pc ? FWD_NONE : operand_fwd[1];
         state_d.x_ctrl  = d_ctrl.x;
       end
     end else begin
-      // X holds: keep the bypassed operands, since their producers move on
+      // X holds: operand_early keeps the bypassed operands, since their producers move on
       state_d.x_first = 1'b0;
-      state_d.x_a     = a;
-      state_d.x_b     = b;
       state_d.x_fwd_a = FWD_NONE;
       state_d.x_fwd_b = FWD_NONE;
     end
+    state_d.x_a = operand_from_bank[0] ? bank_value[0] : operand_early[0];
+    state_d.x_b = operand_from_bank[1] ? bank_value[1] : operand_early[1];
     if (w_trap || m1_trap || x_exception) begin
       state_d.x_valid = 1'b0;
     end

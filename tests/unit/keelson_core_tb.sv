@@ -1492,6 +1492,43 @@ module keelson_core_tb;
     check("one trap only", dmem_word(32'h104), 32'd0);
   endtask
 
+  // An instruction held in X behind a byte store keeps both operands that it took from
+  // the load in W, which moves on while X waits. D loaded the load's address into x_a
+  // and x_b, so only the held bypass gives the right sum.
+  int held_bypass_cycles;
+
+  always @(posedge clk) begin
+    if (g_copy[0].u_core.u_pipeline.voted.x_live && !g_copy[0].u_core.u_pipeline.x_free
+        && (g_copy[0].u_core.u_pipeline.voted.x_fwd_a == FWD_W)
+        && (g_copy[0].u_core.u_pipeline.voted.x_fwd_b == FWD_W)) begin
+      held_bypass_cycles++;
+    end
+  end
+
+  task automatic test_held_bypass();
+    fetch_grant_percent = 100;
+    lsu_grant_percent = 100;
+    refresh_period = 0;
+    clear_memories();
+    asm_pc = 0;
+    li(2, DMEM_BASE);
+    li(5, 32'h1234_5678);
+    emit(sw(5, 2, 0));
+    emit(lw(1, 2, 0));
+    emit(addi(3, 0, 5));
+    emit(addi(4, 0, 7));
+    emit(s_type(8, 4, 2, 3'b000));                    // read-modify-write, M1 holds
+    emit(r_type(7'b0000000, 1, 1, 3'b000, 6, OP));   // both operands from the load in M3
+    emit(sw(6, 2, 12));
+    finish();
+    held_bypass_cycles = 0;
+    start();
+    wait_done("held bypass", 500);
+    check("held bypass seen", 32'(held_bypass_cycles != 0), 32'd1);
+    check("held bypass sum", dmem_word(12), 32'h2468_ACF0);
+    check("held bypass byte store", dmem_word(8), 32'h0000_0007);
+  endtask
+
   // Copy 1 looks wrong to both peers for a stretch, copy 2 is frozen for a stretch,
   // and copy 0's register-bank ports look wrong; results must not change, and after
   // enough refresh ticks all copies must hold the same state and bank.
@@ -1588,6 +1625,7 @@ module keelson_core_tb;
     test_fencei();
     test_region_offsets();
     test_wrong_path();
+    test_held_bypass();
     test_imprecise();
     test_loop();
     test_counters();
