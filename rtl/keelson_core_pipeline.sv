@@ -535,10 +535,10 @@ module keelson_core_pipeline
   assign operand_early[1]     = d_take ? d_b : (x_free ? voted.x_b : b);
 
   // MULTIPLY AND DIVIDE ISSUE
-  // The unit's state loads with b as the instruction enters X.
+  // The unit's state loads with b as the instruction enters X, the value that x_b loads.
   assign md_waiting_o = d_valid && d_muldiv;
   assign md_issue_o   = d_issue && d_muldiv;
-  assign md_issue_b_o = d_b;
+  assign md_issue_b_o = operand_from_bank[1] ? bank_value[1] : operand_early[1];
 
   // NEXT STATE
   always_comb begin
