@@ -179,6 +179,10 @@ Fetch, ``keelson_core`` to ``keelson_memctl``:
      - core in
      - In cycle R + 2 (F3): the corrected word, or an uncorrectable word. The core must
        take it in that cycle, whatever it stalls
+   * - ``fetch_raw_i[31:0]``, ``fetch_suspect_i``
+     - core in
+     - With ``fetch_rvalid_i``: the data bits before correction, and a non-zero syndrome
+       (a corrected or an uncorrectable word)
 
 The core tracks its own requests in flight, and drops answers for fetches that a
 redirect made stale. It never requests more than its instruction buffer can hold.
@@ -323,7 +327,8 @@ Pipeline
      - IMEM access; read register beside each macro
    * - F3
      - Bank multiplexer on a one-hot bank select decoded in F2, SEC-DED into the
-       instruction buffer (4 entries per copy)
+       instruction buffer (4 entries per copy), source fields of the next head from the
+       uncorrected bits
    * - D
      - Decode, register bank read through voters, bypass selection for older results
    * - X
@@ -403,6 +408,14 @@ MUL or DIV), which fetch takes from the opcode, funct3 and funct7 alone. They eq
 decoder's for every instruction that decodes without an exception. An illegal
 instruction may therefore wait in D for a source that the decoder would drop, and then
 traps as usual.
+
+An answer that becomes the next head in its own cycle (into an empty buffer, or as the
+last entry leaves) gives these fields from its uncorrected bits, which keeps the
+correction off the path from the voted bank select in F3. If its syndrome was not zero,
+D sees no head for one cycle while fetch takes the fields again from the buffer entry,
+so a corrected or uncorrectable instruction fetched this way issues one cycle late. A
+word that waits in the buffer before it becomes the head costs nothing. A redirect
+clears the held cycle.
 
 The voted read value is the latest input of D, since it comes through the read
 multiplexer and the next copy's port voter. D therefore forms every other operand source

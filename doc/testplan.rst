@@ -220,7 +220,10 @@ Runs
        store into an uncorrectable word faulting, a word store repairing one, a fetch of an
        uncorrectable instruction faulting (check bits 0 and 1 wrong, then 1 and 4, whose
        syndrome is one bit from data bit 8's column), a single error in an instruction
-       corrected.
+       corrected. Instructions with a data-bit error in rs1, in rs2 and in the
+       opcode (an R-type read as OP-IMM) are fetched into an empty buffer, as the head
+       leaves, and back to back, and their results show that D took its sources from the
+       corrected word.
        With the board phase set, the scrubbers at k = 4 find two single errors and a double
        error, write the single errors back (later loads count nothing) and count the double.
        The program stores the DMEM counts it read last, with the scrubbers off, and the
@@ -328,11 +331,14 @@ Not covered here
 
 - "No macro is enabled in a cycle that doesn't access it" cannot be seen at the pads. The
   memory unit test covers it.
-- The SEC-DED outcome for each of the 128 syndromes: the ``ecc`` run reaches nine of
+- The SEC-DED outcome for each of the 128 syndromes: the ``ecc`` run reaches twelve of
   them (zero included). The SEC-DED unit test (``tests/unit/keelson_secded_tb.sv``) checks both flags and
   the corrected data for all 128 against the column table, and 2,000 random words each
   with a single error, a double error and a wrong word address. Run once with the
   address-column term left out of the corrected flag, it reported 350 errors.
+- The fetch of a corrected word in every buffer state. The core unit test
+  (``test_suspect``) runs random programs with a single error in any of the 39 bits of
+  30% of fetched words. Run once with the held cycle left out, it reported 260 errors.
 - Scan shift and capture (``test_mode`` = 1) are tested on the placed netlist by their own
   scripts (see below). The bench never raises ``test_mode`` (see Coverage).
 - A CSR write in M1 dropped by a trap from W, the hold of D behind a CSR write (a read,

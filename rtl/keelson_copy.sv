@@ -110,6 +110,8 @@ module keelson_copy
   logic        fetch_gnt;
   logic        fetch_rvalid;
   logic [31:0] fetch_rdata;
+  logic [31:0] fetch_raw;
+  logic        fetch_suspect;
   logic        fetch_err;
 
   logic        lsu_req;
@@ -177,6 +179,8 @@ module keelson_copy
     .fetch_gnt_i     (fetch_gnt),
     .fetch_rvalid_i  (fetch_rvalid),
     .fetch_rdata_i   (fetch_rdata),
+    .fetch_raw_i     (fetch_raw),
+    .fetch_suspect_i (fetch_suspect),
     .fetch_err_i     (fetch_err),
     .lsu_req_o       (lsu_req),
     .lsu_we_o        (lsu_we),
@@ -212,6 +216,8 @@ module keelson_copy
     .fetch_gnt_o     (fetch_gnt),
     .fetch_rvalid_o  (fetch_rvalid),
     .fetch_rdata_o   (fetch_rdata),
+    .fetch_raw_o     (fetch_raw),
+    .fetch_suspect_o (fetch_suspect),
     .fetch_err_o     (fetch_err),
     .lsu_req_i       (lsu_req),
     .lsu_we_i        (lsu_we),

@@ -23,6 +23,8 @@ module keelson_core
   input  logic               fetch_gnt_i,
   input  logic               fetch_rvalid_i,
   input  logic [31:0]        fetch_rdata_i,
+  input  logic [31:0]        fetch_raw_i,
+  input  logic               fetch_suspect_i,
   input  logic               fetch_err_i,
 
   output logic               lsu_req_o,
@@ -93,6 +95,8 @@ module keelson_core
     .fetch_gnt_i    (fetch_gnt_i),
     .fetch_rvalid_i (fetch_rvalid_i),
     .fetch_rdata_i  (fetch_rdata_i),
+    .fetch_raw_i    (fetch_raw_i),
+    .fetch_suspect_i (fetch_suspect_i),
     .fetch_err_i    (fetch_err_i)
   );
 

@@ -32,6 +32,8 @@ module keelson_core_fetch
   input  logic               fetch_gnt_i,
   input  logic               fetch_rvalid_i,
   input  logic [31:0]        fetch_rdata_i,
+  input  logic [31:0]        fetch_raw_i,
+  input  logic               fetch_suspect_i,
   input  logic               fetch_err_i
 );
 
@@ -72,7 +74,7 @@ module keelson_core_fetch
 
   // BUFFER HEAD
   assign running_o    = voted.running;
-  assign head_valid_o = (voted.count != 3'd0);
+  assign head_valid_o = (voted.count != 3'd0) && !voted.head_recheck;
   assign head_o       = voted.buffer[voted.read_ptr];
   // Inside IMEM the upper decode bits are zero. Outside it the upper target bits hold
   // from the redirect cycle to the next redirect, and D issues nothing in the redirect
@@ -99,18 +101,26 @@ module keelson_core_fetch
   // NEXT HEAD
   // The register bank is read in D from registered source fields of the head. Both
   // candidates for the next head, with and without a pop, include an answer written
-  // this cycle, so the late pop only selects between them.
+  // this cycle, so the late pop only selects between them. An answer gives its fields
+  // from the uncorrected bits, which keeps the SEC-DED correction (about 0.8 ns) off the
+  // path from the controller's late bank select. Where its syndrome was not zero, the
+  // head is held back for one cycle and the fields are taken again from its buffer
+  // entry, which holds the corrected word and the error bit.
+  logic        stay_answer;
+  logic        move_answer;
   logic [32:0] stay_word;
   logic [32:0] move_word;
   logic [32:0] next_word;
   logic [2:0]  stay_uses;
   logic [2:0]  move_uses;
 
-  assign stay_word = (answer && (voted.write_ptr == voted.read_ptr)) ? {fetch_err_i, fetch_rdata_i} : voted.buffer[voted.read_ptr];
-  assign move_word = (answer && (voted.write_ptr == read_ptr_next)) ? {fetch_err_i, fetch_rdata_i} : voted.buffer[read_ptr_next];
-  assign stay_uses = stay_word[32] ? 3'b000 : source_uses(stay_word[31:0]);
-  assign move_uses = move_word[32] ? 3'b000 : source_uses(move_word[31:0]);
-  assign next_word = pop_i ? move_word : stay_word;
+  assign stay_answer = answer && (voted.write_ptr == voted.read_ptr);
+  assign move_answer = answer && (voted.write_ptr == read_ptr_next);
+  assign stay_word   = stay_answer ? {1'b0, fetch_raw_i} : voted.buffer[voted.read_ptr];
+  assign move_word   = move_answer ? {1'b0, fetch_raw_i} : voted.buffer[read_ptr_next];
+  assign stay_uses   = stay_word[32] ? 3'b000 : source_uses(stay_word[31:0]);
+  assign move_uses   = move_word[32] ? 3'b000 : source_uses(move_word[31:0]);
+  assign next_word   = pop_i ? move_word : stay_word;
 
   // NEXT STATE
   // An answer is written even in a redirect cycle: the redirect empties the buffer, and
@@ -124,6 +134,7 @@ module keelson_core_fetch
     state_d.head_rs1 = next_word[18:15];
     state_d.head_rs2 = next_word[23:20];
     state_d.head_uses = pop_i ? move_uses : stay_uses;
+    state_d.head_recheck = fetch_suspect_i && (pop_i ? move_answer : stay_answer);
 
     if (redirect_i) begin
       state_d.fetch_outside = (target_i[31:14] != '0);
@@ -134,6 +145,7 @@ module keelson_core_fetch
       state_d.count     = 3'd0;
       state_d.read_ptr  = 2'd0;
       state_d.write_ptr = 2'd0;
+      state_d.head_recheck = 1'b0;
     end else begin
       state_d.pending1 = fetch_req_o && fetch_gnt_i;
       state_d.pending2 = voted.pending1;

@@ -140,6 +140,7 @@ package keelson_core_pkg;
     logic [3:0]       head_rs1;  // source registers of the next head, read in D
     logic [3:0]       head_rs2;
     logic [2:0]       head_uses;  // {muldiv, rs2 used, rs1 used} of the next head
+    logic             head_recheck;  // head fields came from an answer with a non-zero syndrome
     logic             pending1;
     logic             pending2;
     logic             running;

@@ -18,6 +18,8 @@ module keelson_memctl
   output logic                fetch_gnt_o,
   output logic                fetch_rvalid_o,
   output logic [31:0]         fetch_rdata_o,
+  output logic [31:0]         fetch_raw_o,
+  output logic                fetch_suspect_o,
   output logic                fetch_err_o,
 
   // Load/store
@@ -252,6 +254,8 @@ module keelson_memctl
     .imem_rdata_i    (bank_rdata_i[311:0]),
     .fetch_rvalid_o  (fetch_rvalid_o),
     .fetch_rdata_o   (fetch_rdata_o),
+    .fetch_raw_o     (fetch_raw_o),
+    .fetch_suspect_o (fetch_suspect_o),
     .fetch_err_o     (fetch_err_o),
     .corrected_o     (fetch_corrected),
     .uncorrectable_o (fetch_uncorrectable),

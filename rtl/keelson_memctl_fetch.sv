@@ -12,6 +12,8 @@ module keelson_memctl_fetch (
   input  logic [311:0]                     imem_rdata_i,
   output logic                             fetch_rvalid_o,
   output logic [31:0]                      fetch_rdata_o,
+  output logic [31:0]                      fetch_raw_o,
+  output logic                             fetch_suspect_o,
   output logic                             fetch_err_o,
   output logic                             corrected_o,
   output logic                             uncorrectable_o,
@@ -23,6 +25,7 @@ module keelson_memctl_fetch (
   fetch_state_t state_q;
   fetch_state_t state_d;
   logic [38:0]  bank_word;
+  logic [6:0]   syndrome;
   logic         corrected;
   logic         uncorrectable;
   logic         gclk;
@@ -74,13 +77,17 @@ module keelson_memctl_fetch (
     .word_i          (bank_word),
     .address_i       (voted_i.f3_word),
     .data_o          (fetch_rdata_o),
-    .syndrome_o      (),
+    .syndrome_o      (syndrome),
     .corrected_o     (corrected),
     .uncorrectable_o (uncorrectable)
   );
 
   // ANSWER
+  // The core takes the next head's source fields from the uncorrected bits, and holds
+  // that head back for a cycle where the syndrome is not zero.
   assign fetch_rvalid_o  = voted_i.f3_valid;
+  assign fetch_raw_o     = bank_word[31:0];
+  assign fetch_suspect_o = |syndrome;
   assign fetch_err_o     = voted_i.f3_valid & uncorrectable;
   assign corrected_o     = voted_i.f3_valid & corrected;
   assign uncorrectable_o = voted_i.f3_valid & uncorrectable;

@@ -7,6 +7,7 @@
     .equ IWORDS, 0x00001800
     .equ FETCH0, 0x00001F00
     .equ FETCH1, 0x00001F40
+    .equ FETCH2, 0x00001F80
     .equ SCRUBBED, 0x10000300
     .equ SCRUBBED_IMEM, 0x00001A08
     .equ ARM, 0x80000000
@@ -214,6 +215,48 @@ _start:
     li t1, 2
     bltu a0, t1, count_low
 
+    # Single errors in instructions, stored with one data bit flipped and the check bits
+    # off by its column, so that only the corrected word names the right sources. First
+    # sub a0, a3, a1, uncorrected rs1 a2, fetched into an empty buffer.
+    li a2, FETCH2
+    li a1, 0x40B60533
+    INJECT 0x2C
+    sw a1, 0(a2)
+    li a1, 0x00008067
+    sw a1, 4(a2)
+
+    # mv a0, a3, then sub a0, a0, a5, uncorrected rs2 a4, fetched as mv leaves
+    li a1, 0x00068513
+    sw a1, 8(a2)
+    li a1, 0x40E50533
+    INJECT 0x43
+    sw a1, 12(a2)
+    li a1, 0x00008067
+    sw a1, 16(a2)
+
+    # or a0, a3, a1, uncorrected an ori without rs2, then xor a0, a0, a5, uncorrected
+    # rs1 s0, back to back
+    li a1, 0x00B6E513
+    INJECT 0x15
+    sw a1, 20(a2)
+    li a1, 0x00F44533
+    INJECT 0x31
+    sw a1, 24(a2)
+    li a1, 0x00008067
+    sw a1, 28(a2)
+    fence.i
+
+    li a1, 0x00000123
+    li a3, 0x00007000
+    li a4, 0x00000000
+    li a5, 0x00000456
+    jalr ra, 0(a2)
+    EXPECT a0, 0x00006EDD, 0x48
+    jalr ra, 8(a2)
+    EXPECT a0, 0x00006BAA, 0x49
+    jalr ra, 20(a2)
+    EXPECT a0, 0x00007575, 0x4A
+
     li a0, 0x614
     add a0, a0, gp
     lw a0, 0(a0)
@@ -245,6 +288,11 @@ _start:
     sw zero, 4(a2)
     li a2, FETCH1
     sw zero, 0(a2)
+    li a2, FETCH2
+    sw zero, 0(a2)
+    sw zero, 12(a2)
+    sw zero, 20(a2)
+    sw zero, 24(a2)
     sw zero, 0x604(gp)
     sw zero, 0x608(gp)
     sw zero, 0x60C(gp)

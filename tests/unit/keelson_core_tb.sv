@@ -35,6 +35,8 @@ module keelson_core_tb;
   logic        fetch_gnt;
   logic        fetch_rvalid;
   logic [31:0] fetch_rdata;
+  logic [31:0] fetch_raw;
+  logic        fetch_suspect;
   logic        fetch_err;
   logic        lsu_gnt;
   logic        lsu_gnt_copy [COPIES];
@@ -83,6 +85,8 @@ module keelson_core_tb;
       .fetch_gnt_i     (fetch_gnt),
       .fetch_rvalid_i  (fetch_rvalid),
       .fetch_rdata_i   (fetch_rdata),
+      .fetch_raw_i     (fetch_raw),
+      .fetch_suspect_i (fetch_suspect),
       .fetch_err_i     (fetch_err),
       .lsu_req_o       (lsu_req[c]),
       .lsu_we_o        (lsu_we[c]),
@@ -180,30 +184,46 @@ module keelson_core_tb;
 
   assign lsu_gnt = majority({31'd0, lsu_gnt_copy[0]}, {31'd0, lsu_gnt_copy[1]}, {31'd0, lsu_gnt_copy[2]}) != 0;
 
+  // A word read with a single error (in one of its 39 bits, at suspect_percent) comes
+  // corrected and flagged, with the flipped bit in the uncorrected data. An
+  // uncorrectable word comes with random uncorrected data.
+  int          suspect_percent;
   logic        fetch_valid1;
   logic [31:0] fetch_data1;
   logic        fetch_bad1;
+  logic        fetch_single1;
+  logic [31:0] fetch_flip1;
   logic        fetch_valid2;
   logic [31:0] fetch_data2;
   logic        fetch_bad2;
+  logic        fetch_single2;
+  logic [31:0] fetch_flip2;
 
   always @(posedge clk or negedge rst_n) begin
+    int position;
     if (!rst_n) begin
       fetch_valid1 <= 1'b0;
       fetch_valid2 <= 1'b0;
     end else begin
-      fetch_valid1 <= #0.5 fetch_gnt;
-      fetch_data1  <= #0.5 imem[v_fetch_addr];
-      fetch_bad1   <= #0.5 imem_bad[v_fetch_addr];
-      fetch_valid2 <= #0.5 fetch_valid1;
-      fetch_data2  <= #0.5 fetch_data1;
-      fetch_bad2   <= #0.5 fetch_bad1;
+      position = $urandom_range(38);
+      fetch_valid1  <= #0.5 fetch_gnt;
+      fetch_data1   <= #0.5 imem[v_fetch_addr];
+      fetch_bad1    <= #0.5 imem_bad[v_fetch_addr];
+      fetch_single1 <= #0.5 ($urandom_range(99) < suspect_percent);
+      fetch_flip1   <= #0.5 imem_bad[v_fetch_addr] ? $urandom() : (position < 32) ? 32'd1 << position : 32'd0;
+      fetch_valid2  <= #0.5 fetch_valid1;
+      fetch_data2   <= #0.5 fetch_data1;
+      fetch_bad2    <= #0.5 fetch_bad1;
+      fetch_single2 <= #0.5 fetch_single1;
+      fetch_flip2   <= #0.5 fetch_flip1;
     end
   end
 
-  assign fetch_rvalid = fetch_valid2;
-  assign fetch_rdata  = fetch_bad2 ? 32'hDEAD_BEEF : fetch_data2;
-  assign fetch_err    = fetch_valid2 && fetch_bad2;
+  assign fetch_rvalid  = fetch_valid2;
+  assign fetch_rdata   = fetch_bad2 ? 32'hDEAD_BEEF : fetch_data2;
+  assign fetch_err     = fetch_valid2 && fetch_bad2;
+  assign fetch_suspect = fetch_bad2 || fetch_single2;
+  assign fetch_raw     = (fetch_bad2 || fetch_single2) ? fetch_data2 ^ fetch_flip2 : fetch_data2;
 
   logic        lsu_valid1;
   logic [31:0] lsu_data1;
@@ -671,6 +691,22 @@ module keelson_core_tb;
     end
   end
 
+  // RECHECKS
+  // Heads taken from a suspect answer, counted by whether D popped in that cycle. A
+  // held head stays in the buffer, so no answer can replace it and the hold lasts one
+  // cycle.
+  int recheck_count [2];
+
+  always @(negedge clk) begin
+    if (rst_n && g_copy[0].u_core.u_fetch.state_d.head_recheck) begin
+      recheck_count[g_copy[0].u_core.u_fetch.pop_i]++;
+      if (g_copy[0].u_core.u_fetch.voted.head_recheck) begin
+        $display("ERROR cycle %0d: head held back for a second cycle", cycle);
+        errors++;
+      end
+    end
+  end
+
   // REGISTERED WRONG-PATH KILL
   // x_live must equal the kill computed from the voted flags it is registered from.
   for (genvar c = 0; c < 3; c++) begin : g_live_check
@@ -757,6 +793,21 @@ module keelson_core_tb;
     emit(sw(1, 2, 20));
     emit(sw(3, 2, 24));
     finish();
+  endtask
+
+  // Random programs with a single error in 30% of fetched words: results must not
+  // change.
+  task automatic test_suspect();
+    recheck_count = '{0, 0};
+    suspect_percent = 30;
+    for (int s = 7; s <= 9; s++) begin
+      test_random($sformatf("suspect %0d", s), s, 300);
+    end
+    suspect_percent = 0;
+    $display("rechecks: %0d into an empty buffer, %0d as the head left",
+             recheck_count[0], recheck_count[1]);
+    check("rechecks without a pop", 32'(recheck_count[0] > 0), 32'd1);
+    check("rechecks with a pop", 32'(recheck_count[1] > 0), 32'd1);
   endtask
 
   task automatic test_timing();
@@ -1594,6 +1645,7 @@ module keelson_core_tb;
     refresh_period = 0;
     fetch_grant_percent = 100;
     lsu_grant_percent = 100;
+    suspect_percent = 0;
     irq_timer = 1'b0;
     irq_external = 1'b0;
     irq_pin_fault = 1'b0;
@@ -1620,6 +1672,7 @@ module keelson_core_tb;
     for (int s = 3; s <= 6; s++) begin
       test_random($sformatf("random %0d", s), s, 300);
     end
+    test_suspect();
 
     test_interrupts();
     test_fencei();

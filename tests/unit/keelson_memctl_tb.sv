@@ -47,6 +47,8 @@ module keelson_memctl_tb;
   logic               fetch_gnt [3];
   logic               fetch_rvalid [3];
   logic [31:0]        fetch_rdata [3];
+  logic [31:0]        fetch_raw [3];
+  logic               fetch_suspect [3];
   logic               fetch_err [3];
   logic               lsu_gnt [3];
   logic               lsu_rvalid [3];
@@ -86,6 +88,8 @@ module keelson_memctl_tb;
       .fetch_gnt_o     (fetch_gnt[copy]),
       .fetch_rvalid_o  (fetch_rvalid[copy]),
       .fetch_rdata_o   (fetch_rdata[copy]),
+      .fetch_raw_o     (fetch_raw[copy]),
+      .fetch_suspect_o (fetch_suspect[copy]),
       .fetch_err_o     (fetch_err[copy]),
       .lsu_req_i       (lsu_req),
       .lsu_we_i        (lsu_we),
@@ -389,6 +393,7 @@ module keelson_memctl_tb;
   endtask
 
   task automatic fetch_expect(input logic [31:0] address, input logic [31:0] expected, input logic fault);
+    logic [38:0] stored;
     fetch_req  = 1'b1;
     fetch_addr = address[12:2];
     @(negedge clk);
@@ -407,6 +412,10 @@ module keelson_memctl_tb;
     if (!fault) begin
       check(fetch_rdata[0] == expected, $sformatf("fetch %h gave %h, expected %h", address, fetch_rdata[0], expected));
     end
+    stored = peek(bank_of(address), row_of(address));
+    check(fetch_raw[0] == stored[31:0], $sformatf("fetch %h uncorrected data %h, stored %h", address, fetch_raw[0], stored[31:0]));
+    check(fetch_suspect[0] == (fault || stored != codeword(expected, address)),
+          $sformatf("fetch %h suspect flag %0b", address, fetch_suspect[0]));
     next_cycle();
   endtask
 
