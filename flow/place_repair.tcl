@@ -66,10 +66,42 @@ if {$::env(PLACE_TIMING_REPAIR)} {
 
   # THIRD REPAIR
   # Legalizing after the second repair still cost t42 0.23 ns of WNS (-1.10 ns when repair
-  # ended, -1.33 ns legalized). A last round only resizes and swaps pins, adds no cell,
-  # and is legalized with the small moves that wider cells need.
-  repair_timing -setup -max_passes 1000 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  # ended, -1.33 ns legalized). A last round only resizes, adds no cell, and is legalized
+  # with the small moves that wider cells need. Its legalization in turn moved cells up to
+  # 70 um out of crowded band edges and cost WNS in four runs of five (t57 to t61: -0.81
+  # to -1.03 ns in t58), while TNS fell. The round is therefore undone when it leaves WNS
+  # worse: every cell gets back its master, place and orientation.
+  set kept [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set kept [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set before_wns [sta::worst_slack -max]
+  set before_tns [sta::total_negative_slack -max]
+  repair_timing -setup -max_passes 1000 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -verbose
   legalize_repair
+  set after_wns [sta::worst_slack -max]
+  if {$after_wns < $before_wns} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $kept [$inst getName]]} {
+        error "third repair added [$inst getName]"
+      }
+      lassign [dict get $kept [$inst getName]] master x y orient
+      if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    check_placement
+    estimate_parasitics -placement
+    utl::info FLW 906 [format "Third repair undone: WNS %.3f ns against %.3f ns before it (TNS %.1f ns)." \
+      $after_wns $before_wns $before_tns]
+    report_worst_slack -max
+    report_tns
+  } else {
+    utl::info FLW 906 [format "Third repair kept: WNS %.3f ns against %.3f ns before it." $after_wns $before_wns]
+  }
 }
 
 source $::env(KEELSON_FLOW)/place_check.tcl
