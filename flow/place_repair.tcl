@@ -70,10 +70,10 @@ if {$::env(PLACE_TIMING_REPAIR)} {
   # with the small moves that wider cells need. Its legalization in turn moved cells up to
   # 70 um out of crowded band edges and cost WNS in four runs of five (t57 to t61: -0.81
   # to -1.03 ns in t58), while TNS fell. The round is therefore undone when it leaves WNS
-  # worse: every cell gets back its master, place and orientation.
+  # worse: every cell gets back its master, place, orientation and fence group.
   set kept [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set kept [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    dict set kept [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] [$inst getGroup]]
   }
   set before_wns [sta::worst_slack -max]
   set before_tns [sta::total_negative_slack -max]
@@ -86,9 +86,17 @@ if {$::env(PLACE_TIMING_REPAIR)} {
       if {![dict exists $kept [$inst getName]]} {
         error "third repair added [$inst getName]"
       }
-      lassign [dict get $kept [$inst getName]] master x y orient
+      lassign [dict get $kept [$inst getName]] master x y orient group
       if {[$inst getMaster] ne $master} {
         $inst swapMaster $master
+      }
+      if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
       }
       $inst setOrient $orient
       $inst setLocation $x $y
