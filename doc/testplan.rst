@@ -239,7 +239,9 @@ Runs
        and write pairs of one halfword); PROM halfwords with a data-bit and a check-bit error
        corrected and counted, a double error in a halfword and in the upper half of a word
        trapping and counted; stores to the PROM; the memory map's access faults and
-       misaligned exceptions. With the board phase set, the SRAM model flips a data bit and
+       misaligned exceptions. An unmapped load and an unmapped store trap from W with a
+       ``csrrw`` or ``csrrs`` of ``mscratch`` in M1, which must read the old value when it
+       runs after the return. With the board phase set, the SRAM model flips a data bit and
        a check bit in the two halfwords of a stored word (corrected, counted twice) and two
        data bits of another (load access fault, counted). A ring CLEAR then zeroes the bus
        counts. A ``csrrw`` with x16 as its source traps as an illegal instruction
@@ -341,10 +343,12 @@ Not covered here
   30% of fetched words. Run once with the held cycle left out, it reported 260 errors.
 - Scan shift and capture (``test_mode`` = 1) are tested on the placed netlist by their own
   scripts (see below). The bench never raises ``test_mode`` (see Coverage).
-- A CSR write in M1 dropped by a trap from W, the hold of D behind a CSR write (a read,
-  the trap vector, mstatus.MIE and both counters seen by the next instruction, two cycles
-  a write) and the PC behind a branch not taken to a target below 0 are checked in the
-  core unit test (``test_csr_write`` in ``tests/unit/keelson_core_tb.sv``), not in a run.
+- The hold of D behind a CSR write (a read, the trap vector, mstatus.MIE and both
+  counters seen by the next instruction, two cycles a write) and the PC behind a branch
+  not taken to a target below 0 are checked in the core unit test (``test_csr_write`` in
+  ``tests/unit/keelson_core_tb.sv``), not in a run. A CSR write in M1 dropped by a trap
+  from W is checked there as well as in ``xbus``, and an mret in M1 behind a trap only
+  there (``test_trap_behind_access``).
 - A second INJECT_ARM while INJECT_BUSY cannot be sent within the 255 cycles of a freeze,
   since a frame takes about 2,100 clk cycles.
 - The store sweep in the ``ecc`` run is timed from the pads' view of the scrubber, so it
@@ -403,6 +407,14 @@ weight-three exclusion stuck at 1, which takes 1110000 and the weight-five syndr
 with that upper half for corrected words. The case with 1110000 catches it (the second
 run of the check no longer lists it): there copy C alone takes the load as good while A
 and B trap, which copy C's disagreement counters can show.
+
+The draw of commit f59ee44's RTL (29 of 30 with two proved equivalent, and 19 of 20,
+which passes) leaves the two survivors listed first above. Before ``xbus`` had its CSR
+accesses behind an unmapped load and store, it also left the W-trap term of
+``csr_write_o`` stuck at 1 in copy C, since no run had a CSR write in M1 in the cycle of
+a trap from W. Copy C alone then writes ``mscratch``, and its core disagreement count
+shows it. The same term of ``mret_o`` makes no difference, because the trap rewrites
+both mstatus bits that mret sets in that cycle.
 
 These survivors of the draw of commit c52371d are now caught:
 

@@ -19,6 +19,14 @@
 9:
     .endm
 
+    .macro EXPECT_AT register, label, code
+    la t1, \label
+    beq \register, t1, 9f
+    li a0, \code
+    j fail
+9:
+    .endm
+
     .macro WAITS value
     BENCH 0x03000000 | \value
     li t1, \value
@@ -180,6 +188,36 @@ _start:
     li s0, 1
     sh a3, 1(s1)
     EXPECT a4, 6, 0x4B
+
+    # A load and a store fault from W with a CSR access three behind, in M1 as the trap is
+    # taken. The handler returns behind the faulting access with mepc + 4 in t0, so the
+    # CSR instruction runs after it and must read the value from before the trap.
+    li a1, 0x13579BDF
+    csrw mscratch, a1
+    li a1, 0x2468ACE0
+    li s0, 1
+    li a2, 0x50000000
+    lw a3, 8(a2)
+8:  nop
+    nop
+    csrrw a3, mscratch, a1
+    EXPECT_AT t0, 8b, 0x60
+    EXPECT a3, 0x13579BDF, 0x61
+    EXPECT a4, 5, 0x62
+    EXPECT a5, 0x50000008, 0x63
+    li a1, 0x11111111
+    li s0, 1
+    li a2, 0x60000010
+    sw a1, 4(a2)
+8:  nop
+    nop
+    csrrs a3, mscratch, a1
+    EXPECT_AT t0, 8b, 0x64
+    EXPECT a3, 0x2468ACE0, 0x65
+    EXPECT a4, 7, 0x66
+    EXPECT a5, 0x60000014, 0x67
+    csrr a3, mscratch
+    EXPECT a3, 0x3579BDF1, 0x68
 
     # csrrw a0, mscratch, x16: RV32E has no x16, so it is not an instruction
     li s0, 1

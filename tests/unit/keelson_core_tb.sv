@@ -1379,6 +1379,92 @@ module keelson_core_tb;
     check("pc after a far branch", dmem_word(32), 32'(far_pc + 8));
   endtask
 
+  // A store fault and a load fault are taken from W while a CSR write, then an mret, is
+  // in M1. Neither may act: mscratch keeps its value, and mstatus is what the trap alone
+  // makes of it. The handler returns past the dropped instruction, so it never runs.
+  int csr_write_behind_trap;
+  int mret_behind_trap;
+
+  always @(posedge clk) begin
+    if (g_copy[0].u_core.u_pipeline.voted.w_err) begin
+      if (g_copy[0].u_core.u_pipeline.voted.m1_csr_write) csr_write_behind_trap++;
+      if (g_copy[0].u_core.u_pipeline.voted.m1_mret) mret_behind_trap++;
+    end
+  end
+
+  task automatic test_trap_behind_access();
+    int handler;
+    int store_pc;
+    int load_pc;
+    fetch_grant_percent = 100;
+    lsu_grant_percent = 100;
+    refresh_period = 0;
+    clear_memories();
+    asm_pc = 0;
+    handler = 128;
+    li(2, DMEM_BASE);
+    li(10, DMEM_BASE + 32'h100);
+    li(7, FAULT_BASE);
+    li(4, 32'(handler * 4));
+    emit(csrrw(0, MTVEC, 4));
+    li(1, 32'h1357_9BDF);
+    emit(csrrw(0, MSCRATCH, 1));
+    li(1, 32'h2468_ACE0);
+
+    // store fault, CSR write three behind
+    li(13, 32'(4 * (asm_pc + 6)));
+    store_pc = 4 * asm_pc;
+    emit(sw(1, 7, 12));
+    emit(addi(9, 0, 1));
+    emit(addi(9, 0, 2));
+    emit(csrrw(0, MSCRATCH, 1));
+
+    // load fault with MIE and MPIE clear, mret three behind
+    emit(csrrw(0, MSTATUS, 0));
+    li(13, 32'(4 * (asm_pc + 6)));
+    load_pc = 4 * asm_pc;
+    emit(lw(8, 7, 16));
+    emit(addi(9, 0, 3));
+    emit(addi(9, 0, 4));
+    emit(MRET);
+    emit(csrrs(1, MSCRATCH, 0));
+    emit(sw(1, 2, 0));
+    finish();
+
+    // the handler stores mcause, mepc, mtval, mscratch and mstatus, 32 bytes a trap, and
+    // returns to x13
+    asm_pc = handler;
+    emit(csrrs(14, MCAUSE, 0));
+    emit(sw(14, 10, 0));
+    emit(csrrs(14, MEPC, 0));
+    emit(sw(14, 10, 4));
+    emit(csrrs(14, MTVAL, 0));
+    emit(sw(14, 10, 8));
+    emit(csrrs(14, MSCRATCH, 0));
+    emit(sw(14, 10, 12));
+    emit(csrrs(14, MSTATUS, 0));
+    emit(sw(14, 10, 16));
+    emit(addi(10, 10, 32));
+    emit(csrrw(0, MEPC, 13));
+    emit(MRET);
+
+    csr_write_behind_trap = 0;
+    mret_behind_trap = 0;
+    start();
+    wait_done("trap behind access", 1000);
+    check("csr write in M1 as W traps seen", 32'(csr_write_behind_trap), 32'd1);
+    check("mret in M1 as W traps seen", 32'(mret_behind_trap), 32'd1);
+    check("store fault cause", dmem_word(32'h100), 32'd7);
+    check("store fault mepc", dmem_word(32'h104), 32'(store_pc));
+    check("store fault mtval", dmem_word(32'h108), FAULT_BASE + 32'd12);
+    check("mscratch in the handler", dmem_word(32'h10C), 32'h1357_9BDF);
+    check("load fault cause", dmem_word(32'h120), 32'd5);
+    check("load fault mepc", dmem_word(32'h124), 32'(load_pc));
+    check("load fault mtval", dmem_word(32'h128), FAULT_BASE + 32'd16);
+    check("mstatus behind a dropped mret", dmem_word(32'h130), 32'h0000_1800);
+    check("mscratch at the end", dmem_word(0), 32'h1357_9BDF);
+  endtask
+
   // Multiply and divide on the corner operands, against the reference model.
   task automatic test_muldiv_corners();
     logic [31:0] values [8];
@@ -1683,6 +1769,7 @@ module keelson_core_tb;
     test_loop();
     test_counters();
     test_csr_write();
+    test_trap_behind_access();
     test_muldiv_corners();
 
     refresh_period = 40;
