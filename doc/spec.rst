@@ -340,9 +340,15 @@ Pipeline
    * - M2
      - DMEM access; read register beside each macro
    * - M3
-     - Bank multiplexer on a one-hot bank select decoded in M2, SEC-DED, alignment
+     - Bank multiplexer on a one-hot bank select decoded in M2, SEC-DED, alignment,
+       extension
    * - W
      - Register bank write
+
+The M3 bank select is held in three equal registers of 12 bits, each of which selects 13
+of the word's 39 bits, so no voted select bit drives a buffer tree. Each upper bit of a
+load's result is one AND-OR of its data bit and the extension, with selects from the
+registered size, and W's multiplexer is the last gate ahead of ``w_result``.
 
 A dependent ALU instruction issues in the next cycle. A load's result reaches X four
 cycles after the load was in X (load-to-use of four cycles). A taken branch or jump
@@ -653,7 +659,7 @@ Timing at the slow corner, with 5% derates and 250 ps setup uncertainty:
    * - Read register, bank multiplexer, SEC-DED, copy flop
      - S, A/B/C
      - about 6.4 ns into A; the load's bank select is voted from C, so it is decoded
-       one stage earlier and held one-hot (12 bits) in M3
+       one stage earlier and held one-hot in M3 (three registers of 12 bits)
    * - Voted address to macro pins
      - C, S
      - about 5.5 ns

@@ -540,6 +540,34 @@ module keelson_core_pipeline
   assign md_issue_o   = d_issue && d_muldiv;
   assign md_issue_b_o = operand_from_bank[1] ? bank_value[1] : operand_early[1];
 
+  // M3/W LOAD DATA
+  // The load data and the uncorrectable flag in lsu_err_i settle last, so each bit of
+  // w_result is a kit multiplexer with the data on its fast input, and its select is one
+  // gate from the flag. Six select gates share the 32 bits, so the select needs no buffer.
+  // Left to synthesis, the data passed two gates and one select gate drove 64 inputs.
+  logic        load_answer;
+  logic [5:0]  load_take;
+  logic [31:0] w_result_next;
+
+  assign load_answer = voted.m3_load && lsu_rvalid_i;
+
+  for (genvar group = 0; group < 6; group++) begin : g_load_take
+    sg13g2_nor2b_1 u_take (
+      .A   (lsu_err_i),
+      .B_N (load_answer),
+      .Y   (load_take[group])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_w_result
+    sg13g2_mux2_1 u_select (
+      .A0 (voted.m3_result[bit_index]),
+      .A1 (lsu_rdata_i[bit_index]),
+      .S  (load_take[bit_index / 6]),
+      .X  (w_result_next[bit_index])
+    );
+  end
+
   // NEXT STATE
   always_comb begin
     state_d = voted;
@@ -645,7 +673,7 @@ module keelson_core_pipeline
     state_d.w_rd       = voted.m3_rd;
     state_d.w_store    = voted.m3_store;
     state_d.w_pc       = voted.m3_pc;
-    state_d.w_result   = (voted.m3_load && lsu_rvalid_i && !lsu_err_i) ? lsu_rdata_i : voted.m3_result;
+    state_d.w_result   = w_result_next;
   end
 
   // LOADS AND STORES

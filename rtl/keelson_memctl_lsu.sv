@@ -271,10 +271,12 @@ module keelson_memctl_lsu (
     state_d.m3.word        = voted_i.m2.word;
     state_d.m3.bank        = '0;
     if (voted_i.m2.read) begin
-      if (voted_i.m2.dmem) begin
-        state_d.m3.bank[8 + voted_i.m2.word[1:0]] = 1'b1;
-      end else begin
-        state_d.m3.bank[voted_i.m2.word[2:0]] = 1'b1;
+      for (int third = 0; third < 3; third++) begin
+        if (voted_i.m2.dmem) begin
+          state_d.m3.bank[third][8 + voted_i.m2.word[1:0]] = 1'b1;
+        end else begin
+          state_d.m3.bank[third][voted_i.m2.word[2:0]] = 1'b1;
+        end
       end
     end
 
@@ -288,6 +290,9 @@ module keelson_memctl_lsu (
     end
   end
 
+  // The three bank selects load the same value, and synthesis would merge their flops
+  // into one without the keep.
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       state_q <= '0;
@@ -301,10 +306,14 @@ module keelson_memctl_lsu (
   // M3 BANK MULTIPLEXER AND SEC-DED
   // The bank is decoded in M2 and held one-hot, so that the late voted select goes
   // straight into an AND-OR of the twelve read registers (worst placed path of t12).
+  // Each of its three registers selects 13 bits, since a single one drove 39 gate
+  // inputs through two levels of buffers (0.29 ns placed).
   always_comb begin
     m3_word = '0;
     for (int bank = 0; bank < 12; bank++) begin
-      m3_word |= voted_i.m3.bank[bank] ? bank_rdata_i[39 * bank +: 39] : 39'd0;
+      for (int index = 0; index < 39; index++) begin
+        m3_word[index] |= voted_i.m3.bank[index / 13][bank] & bank_rdata_i[39 * bank + index];
+      end
     end
   end
 
@@ -349,30 +358,49 @@ module keelson_memctl_lsu (
 
   assign answer_low = source_low ^ flip_low;
 
-  // The extension bit is the last to settle, and one gate drove all 24 upper bits through
-  // three levels of buffers (t50: 0.56 ns). Three kit AND gates each drive eight of them,
-  // and synthesis, which merges equal logic, leaves kit cells apart.
-  logic       sign;
-  logic       keep_sign;
-  logic [2:0] extend;
+  // EXTENSION AND SIZE
+  // Each upper bit is one AND-OR of its data bit and its group's extension, with selects
+  // from the registered size and zero-extend flag. The extension takes the sign choice
+  // into a kit gate per group of four bits, so bits 7 and 15 reach the 24 upper bits
+  // without a buffer. Synthesis, which merges equal logic, leaves kit cells apart.
+  logic       byte_signed;
+  logic       half_signed;
+  logic       take_half;    // bits 15:8 as read
+  logic       take_word;    // bits 31:16 as read
+  logic [5:0] extend_n;
 
-  assign sign      = voted_i.m3.size[0] ? answer_low[15] : answer_low[7];
-  assign keep_sign = ~voted_i.m3.zero_extend;
+  assign byte_signed = (voted_i.m3.size == 2'd0) & ~voted_i.m3.zero_extend;
+  assign half_signed = (voted_i.m3.size == 2'd1) & ~voted_i.m3.zero_extend;
+  assign take_half   = voted_i.m3.size != 2'd0;
+  assign take_word   = voted_i.m3.size[1];
 
-  for (genvar group = 0; group < 3; group++) begin : g_extend
-    sg13g2_and2_1 u_extend (
-      .A (sign),
-      .B (keep_sign),
-      .X (extend[group])
+  for (genvar group = 0; group < 2; group++) begin : g_extend_byte
+    sg13g2_nand2_1 u_extend (
+      .A (answer_low[7]),
+      .B (byte_signed),
+      .Y (extend_n[group])
+    );
+  end
+
+  for (genvar group = 2; group < 6; group++) begin : g_extend_half
+    sg13g2_a22oi_1 u_extend (
+      .A1 (answer_low[7]),
+      .A2 (byte_signed),
+      .B1 (answer_low[15]),
+      .B2 (half_signed),
+      .Y  (extend_n[group])
     );
   end
 
   always_comb begin
-    case (voted_i.m3.size)
-      2'd0:    lsu_rdata_o = {{8{extend[2]}}, {8{extend[1]}}, {8{extend[0]}}, answer_low[7:0]};
-      2'd1:    lsu_rdata_o = {{8{extend[2]}}, {8{extend[1]}}, answer_low};
-      default: lsu_rdata_o = {answer[31:16], answer_low};
-    endcase
+    lsu_rdata_o[7:0] = answer_low[7:0];
+    for (int place = 8; place < 32; place++) begin
+      logic data;
+      logic take;
+      data  = (place < 16) ? answer_low[place % 16] : answer[place];
+      take  = (place < 16) ? take_half : take_word;
+      lsu_rdata_o[place] = (data & take) | ~extend_n[place / 4 - 2];
+    end
   end
 
   assign lsu_gnt_o    = grant;

@@ -59,17 +59,17 @@ package keelson_memctl_pkg;
   } m2_state_t;
 
   typedef struct packed {
-    logic        valid;
-    logic        read;
-    logic        scrub;
-    logic        quiet;
-    logic        dmem;
-    logic        error;
-    logic        zero_extend;
-    logic [1:0]  size;
-    logic [1:0]  lane;
-    logic [10:0] word;
-    logic [11:0] bank;  // one-hot bank of the read, decoded in M2: IMEM 0 to 7, DMEM 0 to 3 above
+    logic             valid;
+    logic             read;
+    logic             scrub;
+    logic             quiet;
+    logic             dmem;
+    logic             error;
+    logic             zero_extend;
+    logic [1:0]       size;
+    logic [1:0]       lane;
+    logic [10:0]      word;
+    logic [2:0][11:0] bank;  // one-hot read bank in three equal copies: IMEM 0 to 7, DMEM 8 to 11
   } m3_state_t;
 
   typedef struct packed {

@@ -256,6 +256,20 @@ module keelson_memctl_tb;
     end
   end
 
+  // The three registers of the M3 bank select load the same value.
+  always @(negedge clk) begin
+    if (rst_n && !upset) begin
+      for (int copy = 0; copy < 3; copy++) begin
+        memctl_state_t held;
+        held = state[copy];
+        if (held.lsu.m3.bank[1] !== held.lsu.m3.bank[0] || held.lsu.m3.bank[2] !== held.lsu.m3.bank[0]) begin
+          errors++;
+          $display("ERROR cycle %0d: M3 bank selects of copy %0d differ", cycle, copy);
+        end
+      end
+    end
+  end
+
   // Every enabled macro reads or writes, and the pins are held idle in reset.
   always @(negedge clk) begin
     for (int bank = 0; bank < 12; bank++) begin

@@ -33,3 +33,15 @@ endmodule
 module sg13g2_a21o_1 (input wire A1, input wire A2, input wire B1, output wire X);
   assign X = (A1 & A2) | B1;
 endmodule
+
+module sg13g2_a22oi_1 (input wire A1, input wire A2, input wire B1, input wire B2, output wire Y);
+  assign Y = ~((A1 & A2) | (B1 & B2));
+endmodule
+
+module sg13g2_nor2b_1 (input wire A, input wire B_N, output wire Y);
+  assign Y = ~(A | ~B_N);
+endmodule
+
+module sg13g2_nand2_1 (input wire A, input wire B, output wire Y);
+  assign Y = ~(A & B);
+endmodule
