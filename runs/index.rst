@@ -619,3 +619,66 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 3
      - \-
      - 127,820 cells, 60.7%; X's bypass sources gated by one code bit each, 95,402 logic cells (runs/t46_fanout_bits.rst)
+   * - t58
+     - 8a23fba (trial branch)
+     - placement
+     - -1.03
+     - -101
+     - -0.30 (fast -0.72)
+     - 6
+     - \-
+     - 127,974 cells, 60.8%; adder of inverting cells, DMEM scrub read off the IMEM grants, 95,356 logic cells (runs/t58_late_inputs_last.rst)
+   * - t59
+     - 9603517 (trial branch)
+     - placement
+     - -1.22
+     - -104
+     - -0.38 (fast -0.76)
+     - 2
+     - \-
+     - 126,410 cells, 60.7%; t58 with the MUL/DIV preload and X's region from the base, 95,516 logic cells
+   * - t60
+     - b101ff0 (trial branch)
+     - placement
+     - -1.21
+     - -118
+     - -0.31 (fast -0.72)
+     - 0
+     - \-
+     - 125,911 cells, 60.5%; t59 with D's operands and the fetch recheck, 95,134 logic cells
+   * - t61
+     - 04c3633 (trial branch)
+     - placement
+     - -0.64
+     - -33
+     - -0.30 (fast -0.72)
+     - 0
+     - \-
+     - 126,401 cells, 60.5%; t60 with main's adder, 95,026 logic cells
+   * - t62
+     - f59ee44 (trial branch)
+     - placement
+     - -0.78
+     - -113
+     - -0.36 (fast -0.75)
+     - 0
+     - \-
+     - 125,762 cells, 60.2%; t61 with X's outputs taking the sum last and the third repair's undo, 95,820 logic cells
+   * - t63
+     - 0ee922a (RTL and flow of t63)
+     - placement
+     - -0.70
+     - -51
+     - -0.28 (fast -0.71)
+     - 0
+     - \-
+     - 127,107 cells, 60.5%; t61 with the load path, the undo and the CSR test, 95,179 logic cells, core 2,880 x 1,587.60 um
+   * - t64
+     - 93e984a (trial branch)
+     - placement
+     - -0.81
+     - -46
+     - -0.28 (fast -0.71)
+     - 0
+     - \-
+     - 126,711 cells, 60.4%; t62 with the load path, 96,073 logic cells, over the size bar

@@ -10,7 +10,7 @@ external SRAM and PROM bus with check bits, SPI boot, timer, watchdog, two UARTs
 a register ring for the disagreement counters and a JTAG TAP with memory BIST, on 77
 pads.
 
-![Placed layout of t57, the tree of commit 45fd322](runs/layout.png)
+![Placed layout of t63, the RTL and flow of commit 0ee922a](runs/layout.png)
 
 ## Status
 
@@ -84,7 +84,16 @@ core fetch (-0.88 ns) and the register bank's refresh through port 0 (-0.84 ns);
 data into W is at -0.44 ns (runs/t46_fanout_bits.rst). Taking the detectors' A xor B from
 copy A's voters saved 3,148 cells but lengthened every voter XOR net of copy A and placed
 at -3.36 ns (t46), and balanced fanout trees in place of placement's ladders were worse
-before repair (t52), so neither is in main. RTL
+before repair (t52), so neither is in main. Since 0ee922a (t63's RTL and flow) the late
+input of each leading path meets the early logic in the last gate or leaves the path:
+the MUL/DIV state loads as D issues, X's region comes from the base and the immediate,
+the register bank's value passes one multiplexer into D/X, the next head's source fields
+come from the uncorrected fetch answer with a one-cycle recheck after a correction, the
+DMEM scrubber waits on the IMEM scrubber's request, and M3's bank select is held three
+times; placement's third repair is undone when its legalization leaves WNS worse. t63
+places at -0.70 ns (TNS -51 ns over 234 endpoints), 0.32 ns short of the target, led by
+copy C's bypass code through X (-0.70 ns) and the load data into W (-0.62 ns); t61,
+without the load path change, placed at -0.64 ns (runs/t58_late_inputs_last.rst). RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
 their run or commit; the run records are in `runs/`.
 
@@ -96,11 +105,11 @@ their run or commit; the run records are in `runs/`.
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors, the two that the test plan lists, which no input can show) | `signoff --only mutants` in the CI rehearsal of 45fd322 (also at aae4533); earlier draws from 01c5e79 to c3d8b86 |
 | Coverage | 90% lines and branches | lines 97.2%, branches 96.7% | `signoff --only coverage` in the CI rehearsal of 45fd322; 98.5% and 97.3% at c3d8b86 |
-| Size | at most 96,000 logic cells | 95,402 (planned 32,000) | synthesis of t57 (tree of 45fd322, runs/t46_fanout_bits.rst); 95,535 at c3d8b86 (t36), 95,619 at 95238af (t31) |
-| Starting utilization | 52% | 52.0% (core 2,880 x 1,580.04 um, die 3,618.00 x 2,320.92 um, 8.40 mm2) | outline of t57's netlist (tree of 45fd322); 51.9% and a 1,583.82 um core at c3d8b86 (t36) |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.96 ns (TNS -113 ns); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t57 (tree of 45fd322, runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
-| Hold, placed | 0 | -0.32 ns slow, -0.72 ns fast (no hold repair before the tree) | t57 (place report); -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
-| Global-route overflow at placement | 0 | fail: 3 at the platform's adjustment of 0.05 (t57, three congested gcells); 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
+| Size | at most 96,000 logic cells | 95,179 (planned 32,000) | synthesis of t63 (0ee922a, runs/t58_late_inputs_last.rst); 95,402 at 45fd322 (t57), 95,535 at c3d8b86 (t36) |
+| Starting utilization | 52% | 52.0% (core 2,880 x 1,587.60 um, die 3,618.00 x 2,328.48 um, 8.42 mm2) | outline of t63's netlist (0ee922a); a 1,580.04 um core at 45fd322 (t57) |
+| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.70 ns (TNS -51 ns, t63 at 0ee922a); -0.64 ns in t61 without the load path change; -0.96 ns (TNS -113 ns) at 45fd322 (t57); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t63 and t61 (runs/t58_late_inputs_last.rst), t57 (runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
+| Hold, placed | 0 | -0.28 ns slow, -0.71 ns fast (no hold repair before the tree) | t63 (place report); -0.32 and -0.72 ns in t57; -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
+| Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t63, t61); 3 in t57; 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 45fd322 (19 min 23 s, clean clone, empty HOME); e71992f (22 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
@@ -120,12 +129,27 @@ their run or commit; the run records are in `runs/`.
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
 | Every sign-off check, three modes and corners | SIGNOFF PASS | SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
 
-The size check passes with 598 cells to spare (t57), so the next RTL change must pay
-for its own cells.
+The size check passes with 821 cells to spare (t63), so the next RTL change must pay
+for its own cells; X's outputs taking the sum last (t62) cost 794 of them and are not in
+main.
 
 ## Open
 
-- Timing now (t57, the tree of 45fd322): WNS -0.96 ns, TNS -113 ns over 496 endpoints.
+- Timing now (t63, 0ee922a): WNS -0.70 ns, TNS -51 ns over 234 endpoints. Copy C's
+  bypass code into X leads (-0.70 ns, 116 endpoints: the voter, the select's fanout, the
+  bypass AND-OR, the operand multiplexers, the adder and X's result into M1), then M3's
+  load data into W (-0.62 ns, 51) and M3's SEC-DED outcome into the event counters
+  (-0.43 ns); nothing else reaches -0.12 ns. Taking the sum, the MUL/DIV result and the
+  branch condition into X's registers at their last gate removed the bypass paths from
+  the list in t62 but let X's operation field and MUL/DIV's step count lead (-0.78 and
+  -0.73 ns) and cost 794 logic cells, which the size bar does not leave (t64: 96,073).
+  The load path change (three bank selects, the extension folded into the output gate)
+  did not show in one placement (t63 -0.62 ns, t61 -0.51 ns without it). An adder of
+  inverting cells was slower once placed, since IHP's o21ai and nor2 come only in weak
+  sizes (t58 to t60). Placement's third repair is undone when it leaves WNS worse (t62:
+  -0.80 ns against -0.78 ns before it); in t63 and t64 it was kept
+  (runs/t58_late_inputs_last.rst).
+- Timing (t57, the tree of 45fd322): WNS -0.96 ns, TNS -113 ns over 496 endpoints.
   The pipeline's own paths lead (-0.96 ns, 112 endpoints): copy B's bypass code through
   the operand multiplexer, the adder's sum, the branch condition and the redirect into
   X's live bit, the redirect and the target. Then core fetch from the memory controller's
