@@ -103,14 +103,14 @@ their run or commit; the run records are in `runs/`.
 | Dependent ALU instructions | CPI at most 1.0 | 1.0 | bench `workload` |
 | Load to use | at most 4 cycles | 4 | bench `workload` |
 | MUL | 4 to 16 cycles | 16 (MUL_BITS = 2) | bench `workload`, r01 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors, the two that the test plan lists, which no input can show) | `signoff --only mutants` in the CI rehearsal of 45fd322 (also at aae4533); earlier draws from 01c5e79 to c3d8b86 |
-| Coverage | 90% lines and branches | lines 97.2%, branches 96.7% | `signoff --only coverage` in the CI rehearsal of 45fd322; 98.5% and 97.3% at c3d8b86 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors, the two that the test plan lists, which no input can show) | `signoff --only mutants` in the CI rehearsal of 425a3d6 (also at 45fd322); earlier draws from 01c5e79 to c3d8b86 |
+| Coverage | 90% lines and branches | lines 97.3%, branches 96.6% | `signoff --only coverage` in the CI rehearsal of 425a3d6; 97.2% and 96.7% at 45fd322; 98.5% and 97.3% at c3d8b86 |
 | Size | at most 96,000 logic cells | 95,179 (planned 32,000) | synthesis of t63 (0ee922a, runs/t58_late_inputs_last.rst); 95,402 at 45fd322 (t57), 95,535 at c3d8b86 (t36) |
 | Starting utilization | 52% | 52.0% (core 2,880 x 1,587.60 um, die 3,618.00 x 2,328.48 um, 8.42 mm2) | outline of t63's netlist (0ee922a); a 1,580.04 um core at 45fd322 (t57) |
 | Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.70 ns (TNS -51 ns, t63 at 0ee922a); -0.64 ns in t61 without the load path change; -0.96 ns (TNS -113 ns) at 45fd322 (t57); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t63 and t61 (runs/t58_late_inputs_last.rst), t57 (runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
 | Hold, placed | 0 | -0.28 ns slow, -0.71 ns fast (no hold repair before the tree) | t63 (place report); -0.32 and -0.72 ns in t57; -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t63, t61); 3 in t57; 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 45fd322 (19 min 23 s, clean clone, empty HOME); e71992f (22 min) |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 425a3d6 (19 min 45 s, clean clone, empty HOME); 45fd322 (19 min 23 s); e71992f (22 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
 | Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
