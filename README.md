@@ -26,7 +26,7 @@ placements of t15 to t24, where near-equal netlists land up to 1.0 ns apart (run
 01c5e79: D's branch target in a parallel-prefix adder, the subtract select decoded in D)
 read -2.99 ns with TNS cut from -3,933 to -2,876 ns against t19; with the comparison out of
 the trap and count paths (9704e40) and the wrong-path kill registered (766b3a2), t22 reads
--2.16 ns (TNS -2,549 ns), 1.8 ns short of the target. With CSR writes from M1 (5defb1f),
+-2.16 ns (TNS -2,549 ns). With CSR writes from M1 (5defb1f),
 t24 reads -2.53 ns (TNS -2,360 ns): the CSRs left the critical range (-1.93 ns over 634
 endpoints to -0.98 ns over 30), while the pipeline, load and fetch groups placed 0.3 to
 0.5 ns worse (runs/t24_csr_writes_in_m1.rst). Since d45f7b8 the clock tree costs about
@@ -54,13 +54,13 @@ legalized; and since c3d8b86 the SEC-DED outcome comes from the weights of the
 syndrome's halves instead of an OR of 39 column compares (84 cells fewer); since 550e97d
 a repair buffer of a copy stays in the band nearest to where repair put it. t37, the
 RTL of c3d8b86 with the flow of 550e97d, places at -1.50 ns (TNS -719 ns), led by copy
-C's bank select through copy A's load correction into W, 1.12 ns short of the target.
+C's bank select through copy A's load correction into W.
 On t37's placement the tree, trim and repair end at -1.83 ns (TNS -1,842 ns) with no
 hold violation; the trim still misses tree S's and C's skew and the fast-corner windows
 (runs/t32_voter_order.rst). Since e71992f every net with 64 or more reset loads gets a
 buffer tree after global placement, where placement's repair had strung each copy's
 reset through up to 17 buffers in series (recovery -1.07 ns on t37). t42, the RTL of
-c3d8b86 with that flow, places at -1.33 ns (TNS -571 ns), 0.95 ns short of the target,
+c3d8b86 with that flow, places at -1.33 ns (TNS -571 ns),
 with no reset path left (placed twice, with the same figures), and after the tree, trim
 and repair reads -1.77 ns (TNS -1,606 ns) with no hold violation, while the own offset
 check fails twelve skew and window items on that tree (runs/t41_late_inputs.rst). Four band sets in place of two lengthened the route by about
@@ -79,7 +79,7 @@ aae4533 placement ends with a third repair that only resizes; since 4955fca a by
 halfword load is aligned ahead of its correction, each bit flipped by a compare of the
 syndrome with its column; and since 45fd322 X's bypass sources are gated by one code bit
 each. t57, the tree of 45fd322, places at -0.96 ns (TNS -113 ns, 496 violating
-endpoints), 0.58 ns short of the target, led by the branch decision in X (-0.96 ns),
+endpoints), led by the branch decision in X (-0.96 ns),
 core fetch (-0.88 ns) and the register bank's refresh through port 0 (-0.84 ns); the load
 data into W is at -0.44 ns (runs/t46_fanout_bits.rst). Taking the detectors' A xor B from
 copy A's voters saved 3,148 cells but lengthened every voter XOR net of copy A and placed
@@ -91,7 +91,7 @@ the register bank's value passes one multiplexer into D/X, the next head's sourc
 come from the uncorrected fetch answer with a one-cycle recheck after a correction, the
 DMEM scrubber waits on the IMEM scrubber's request, and M3's bank select is held three
 times; placement's third repair is undone when its legalization leaves WNS worse. t63
-places at -0.70 ns (TNS -51 ns over 234 endpoints), 0.32 ns short of the target, led by
+places at -0.70 ns (TNS -51 ns over 234 endpoints), led by
 copy C's bypass code through X (-0.70 ns) and the load data into W (-0.62 ns); t61,
 without the load path change, placed at -0.64 ns (runs/t58_late_inputs_last.rst). RTL
 freeze is not declared, since placed timing still calls for RTL changes. Figures name
@@ -107,7 +107,7 @@ their run or commit; the run records are in `runs/`.
 | Coverage | 90% lines and branches | lines 97.3%, branches 96.6% | `signoff --only coverage` in the CI rehearsal of 425a3d6; 97.2% and 96.7% at 45fd322; 98.5% and 97.3% at c3d8b86 |
 | Size | at most 96,000 logic cells | 95,179 (planned 32,000) | synthesis of t63 (0ee922a, runs/t58_late_inputs_last.rst); 95,402 at 45fd322 (t57), 95,535 at c3d8b86 (t36) |
 | Starting utilization | 52% | 52.0% (core 2,880 x 1,587.60 um, die 3,618.00 x 2,328.48 um, 8.42 mm2) | outline of t63's netlist (0ee922a); a 1,580.04 um core at 45fd322 (t57) |
-| Setup at 133 MHz, slow corner, placed | WNS no worse than -0.38 ns | -0.70 ns (TNS -51 ns, t63 at 0ee922a); -0.64 ns in t61 without the load path change; -0.96 ns (TNS -113 ns) at 45fd322 (t57); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t63 and t61 (runs/t58_late_inputs_last.rst), t57 (runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
+| Setup at 133 MHz, slow corner, placed | WNS 0 (133 MHz closed in every mode and corner) | -0.70 ns (TNS -51 ns, t63 at 0ee922a); -0.64 ns in t61 without the load path change; -0.96 ns (TNS -113 ns) at 45fd322 (t57); -0.98 ns at aae4533 (t54), -1.33 ns at e71992f (t42), -1.50 ns with the flow of 550e97d (t37), -2.14 ns at 95238af (t31) | t63 and t61 (runs/t58_late_inputs_last.rst), t57 (runs/t46_fanout_bits.rst), t42 (runs/t41_late_inputs.rst) |
 | Hold, placed | 0 | -0.28 ns slow, -0.71 ns fast (no hold repair before the tree) | t63 (place report); -0.32 and -0.72 ns in t57; -0.30 and -0.72 ns in t42, -0.33 and -0.74 ns in t37 |
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t63, t61); 3 in t57; 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 425a3d6 (19 min 45 s, clean clone, empty HOME); 45fd322 (19 min 23 s); e71992f (22 min) |
@@ -122,7 +122,7 @@ their run or commit; the run records are in `runs/`.
 | Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail on t42's tree: offsets met at the slow corner (B - A 515, C - B 485 ps), windows 280 and 224 ps slow, 34 ps (B - A) typical, -93 and -5 ps fast; skew S 379, A 255, B 264 ps slow, S 288, A 263, C 275 ps typical, S 338, A 280, C 323 ps fast, twelve failing items. On t37's tree six items failed: offsets met at the slow corner (B - A 520, C - B 491 ps), windows 360 and 334 ps slow, 137 and 150 ps typical, -20 and 24 ps fast; skew S 326, A 155, B 155, C 250 ps slow, S 258 and C 271 ps typical, C 285 ps fast (t37's tree; t36's: S 335 ps slow, fast windows -35 and 32 ps) | `scripts/check_clock_offsets` on the trees of t42 and t37, the trim reports of t37 and t36 (runs/t41_late_inputs.rst, runs/t32_voter_order.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
 | Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,302 hold buffers (t42); 1,314 in t37, 698 in t36, 1,441 in t34, 2,244 in t27 | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
-| Setup after the tree | WNS no worse than -0.38 ns | -1.77 ns, TNS -1,606 ns (t42, RTL of c3d8b86, flow of e71992f); -1.83 ns, TNS -1,842 ns with the flow of 550e97d (t37); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
+| Setup after the tree | WNS 0 (133 MHz closed in every mode and corner) | -1.77 ns, TNS -1,606 ns (t42, RTL of c3d8b86, flow of e71992f); -1.83 ns, TNS -1,842 ns with the flow of 550e97d (t37); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
 | Global-route overflow after the tree | 0 | 40,636 in a probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 36,264 of it in the bands (t42's tree); 44,675 in that probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 40,369 of it in the bands (t37's tree); 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t42 (runs/t41_late_inputs.rst), t37 (runs/t32_voter_order.rst), t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
