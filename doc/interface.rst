@@ -129,8 +129,8 @@ leaves the others running.
      - Ring registers (rclk), TAP and BIST status (tck), the memory contents until
        zero-fill runs
    * - Watchdog expiry
-     - As ``rst_n``, but only once the external bus cycle in progress has ended, and
-       RESET_CAUSE records it
+     - As ``rst_n``, but only once the access in progress has ended with all its bus
+       cycles, and RESET_CAUSE records it
      - Ring, TAP, disagreement counters
    * - ``ring_rst_n`` low
      - The ring's shift register and handshake (rclk domain) only
@@ -224,7 +224,8 @@ System, base 0x4000_0000
      - RESET_CAUSE
      - 0 RO pin, 1 RO watchdog
      - see text
-     - Cause of the last clk-domain reset; exactly one bit is set
+     - Cause of the last clk-domain reset; exactly one bit is set. A BIST hold leaves
+       it unchanged
    * - 0x08
      - BOOT_STATUS
      - 0 RO done, 15:8 RO failed attempts, 27:16 RO words loaded
@@ -290,7 +291,7 @@ Watchdog, base 0x4000_0200
      - Written only while disabled; later writes are ignored
    * - 0x08
      - WDOG_KICK
-     - 31:0 WO
+     - 31:0 WO, reads 0
      -
      - Writing 0x0000_A5C3 reloads the counter; other values are ignored
    * - 0x0C
@@ -300,10 +301,10 @@ Watchdog, base 0x4000_0200
      - Counts down by one on each prescaler tick while enabled
 
 On a tick that takes the count from 1 to 0, or finds it at 0, the watchdog expires and
-requests a clk-domain reset. The expiry is not cancelled by a later kick, and no new bus
-cycle starts once it has expired. The request waits
-until the external bus is idle (the cycle in progress ends, with its strobes returned to
-inactive), then resets the domain exactly as ``rst_n`` does and sets RESET_CAUSE.watchdog.
+requests a clk-domain reset. The expiry is not cancelled by a later kick. No new access
+starts once it has expired, and the request waits until the access in progress has ended
+with all its bus cycles, then resets the domain exactly as ``rst_n`` does and sets
+RESET_CAUSE.watchdog.
 A kick in the same cycle as the expiry wins.
 
 UART0 and UART1, base 0x4000_0300 and 0x4000_0400
@@ -325,7 +326,7 @@ first. A bit lasts DIVISOR strobe periods (3 x DIVISOR cycles).
      - 7:0 RW
      - 0
      - Write: byte to send into a one-byte holding register, taken only while TX_READY.
-       Read: received byte, clears RX_VALID
+       Read (a load of any size at offsets 0x00 to 0x03): received byte, clears RX_VALID
    * - 0x04
      - UART_STATUS
      - 0 RO TX_READY, 1 RO TX_IDLE, 2 RO RX_VALID, 3 W1C RX_OVERRUN, 4 W1C RX_FRAME
@@ -345,7 +346,8 @@ first. A bit lasts DIVISOR strobe periods (3 x DIVISOR cycles).
      - Enables for the external interrupt
 
 The receiver samples ``uart*_rx`` through a two-flop synchronizer on the strobe, detects
-the start bit's falling edge, and takes each bit at its middle. A read of UART_DATA in
+the start bit's falling edge, and takes each bit at its middle. The receiver takes frames
+whose bit time is within 1.5 % of DIVISOR strobe periods. A read of UART_DATA in
 the same cycle as a new byte arrives returns the old byte and leaves RX_VALID set with the
 new one.
 
@@ -385,7 +387,7 @@ GPIO, base 0x4000_0500
      - 8:0 W1C
      - 0
      - Set by every rising edge of GPIO_IN, whatever the enables, which only mask the
-       interrupt; a clearing write wins over an edge in the same cycle. The synchronizer
+       interrupt; an edge in the cycle of a clearing write stays pending. The synchronizer
        resets to ones, so a pin high at reset gives no edge
 
 Outputs change at the next strobe after the write.
@@ -406,8 +408,8 @@ Memory control, base 0x4000_0600
      - 4:0 RW k, 8 RW enable
      - k = 12, enable = 1
      - The scrubbers read one word every 2^k cycles from one shared interval counter
-       (IMEM first when both are due, and DMEM waits while IMEM waits for its bank); k
-       outside 4 to 20 is clamped to the nearer limit
+       (IMEM first when both are due, and DMEM waits while IMEM waits for its bank); a
+       k outside 4 to 20 is stored as the nearer limit
    * - 0x04
      - IMEM_CORRECTED
      - 15:0 RO, write clears
@@ -439,13 +441,15 @@ Memory control, base 0x4000_0600
      - ERROR_ADDR
      - 31:0 RO
      - 0
-     - Word address of the last uncorrectable word met by a fetch, load or partial-store
+     - Byte address (bits 1:0 zero) of the last uncorrectable IMEM or DMEM word met by a
+       fetch, load or partial-store
        read (a load wins over a fetch in one cycle; the scrubber does not set it)
    * - 0x1C
      - PIN_FAULTS
      - 15:0 RO, write clears
      - 0
-     - Macro accesses whose registered enable differed from a copy's request, or whose
+     - Macro accesses whose registered enable differed from the request of a running copy
+       (a copy frozen by injection compares nothing), or whose
        registered WEN and address differed in parity, one count for each bank, saturating
 
 An access to these registers waits in M1 while a memory read is in M2 or M3, so it sees
@@ -550,7 +554,8 @@ The halfword address is the byte address bits 20:1 within the chip select's 2 MB
 ``mem_ad`` turns from address to data, so the board's address latch must have no hold
 time beyond the pad skew. A read whose halfword is uncorrectable ends the access with a
 load access fault; the other halfword of a word is still read. When the read of a
-byte store's read-modify-write is uncorrectable, the write is skipped. A word
+byte store's read-modify-write is uncorrectable, the write is skipped and the store
+raises a store access fault. A word
 access is two bus cycles, low halfword first. A halfword store is one write cycle. A byte
 store is a read-modify-write of its halfword: a read cycle, then a write cycle with the
 merged halfword and new check bits, with no other cycle between them. A word store whose
@@ -581,7 +586,7 @@ rising edge). ``spi_sck`` is high for one strobe period and low for one, so a bi
 
 Image words are written to IMEM as they arrive, before the checksum is known. A wrong
 magic, length or checksum increments BOOT_STATUS.failed (saturating) and the loader
-starts again after 65,536 cycles. ``spi_cs_n`` goes high between attempts and
+starts again after 65,536 cycles. Clocks after the checksum's last bit are free. ``spi_cs_n`` goes high between attempts and
 after success. The core starts at 0x0000_0000 after the first good image. The boot
 loader writes IMEM with priority over the scrubber, which starts after boot.
 
@@ -677,7 +682,8 @@ the latest on the refresh tick, so the count can go on rising for up to 65,536 c
 JTAG TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, or five
+The TAP controller and its instruction register follow IEEE 1149.1; there is no
+boundary-scan register, EXTEST or SAMPLE/PRELOAD. The instruction register has 4 bits. ``trst_n`` low, or five
 rising ``tck`` edges with ``tms`` high, put it in Test-Logic-Reset, where IDCODE is
 selected.
 
@@ -712,7 +718,7 @@ or Test-Logic-Reset aborts a run; the BIST engine and its outputs stay in reset 
 an upset cannot start BIST in flight. ``rst_n`` also aborts a run. Done and the fail bits
 are cleared only by Test-Logic-Reset, and the fail bits read 0 until done is set. A run
 starts on the rising edge of the MBIST_RUN selection, so a second run needs another
-instruction in between. Scrubbers, loads and fetch are stopped for the whole
+instruction in between. A selection while a run is in progress is ignored. Scrubbers, loads and fetch are stopped for the whole
 run, since the copies are in reset.
 
 Interrupts and traps
@@ -737,7 +743,8 @@ instruction on.
    * - 0x8000_000B
      - Machine external: UART0, UART1 or GPIO interrupt enabled and pending
    * - 0x8000_0010
-     - Memory pin fault: a macro's registered pins differed from the voted request
+     - Memory pin fault: a macro's registered pins differed from the request of a running
+       copy (a copy frozen by injection compares nothing)
    * - 0, 1, 2, 3, 4, 5, 6, 7, 11
      - Misaligned fetch, fetch access fault, illegal instruction, breakpoint, misaligned
        load, load access fault, misaligned store, store access fault, ecall
@@ -746,7 +753,8 @@ The CSRs are mstatus (MIE, MPIE; MPP reads 3), misa (0x4000_1010), mie and mip (
 11, 16), mtvec, mscratch, mepc, mcause, mtval, mcycle, mcycleh, minstret, minstreth,
 their read-only aliases cycle, cycleh, instret, instreth, and mvendorid (0), marchid (0),
 mimpid (1) and mhartid (0). Any other CSR, a write to a read-only CSR, and any use of x16
-to x31 raise an illegal instruction exception. csrrs and csrrc with x0 or a zero
+to x31 raise an illegal instruction exception. Every other encoding raises an illegal
+instruction exception; the reserved fields of fence are ignored. csrrs and csrrc with x0 or a zero
 immediate only read. mtvec and mepc bits 1:0 read 0; mcause keeps bit 31 and bits 4:0;
 writes to misa and to mip bits 7 and 11 are ignored, and a pin fault in the cycle of a
 write that clears mip bit 16 leaves it set. mtval is 0 for ecall and ebreak, the

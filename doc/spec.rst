@@ -352,8 +352,9 @@ registered size, and W's multiplexer is the last gate ahead of ``w_result``.
 
 A dependent ALU instruction issues in the next cycle. A load's result reaches X four
 cycles after the load was in X (load-to-use of four cycles). A taken branch or jump
-costs five cycles. A CSR write costs two cycles. MUL takes 32 / ``MUL_BITS`` cycles in
-X (8 with the default of 4), DIV and REM 33. Sub-word stores to IMEM or DMEM are
+takes six cycles, and a CSR write two, from the instruction's X to the next
+instruction's X. MUL takes 32 / ``MUL_BITS`` cycles in X (16 with the default of 2), DIV
+and REM 33. Sub-word stores to IMEM or DMEM are
 read-modify-write and stall M1 for three cycles.
 
 A read register is valid only in the cycle after its access, since the next access to

@@ -15,7 +15,7 @@ pads.
 ## Status
 
 Not signed off. The RTL is complete at full size and passes its testbench; since commit
-b586ad1 the redirect into fetch is registered (a taken branch costs five cycles), since
+b586ad1 the redirect into fetch is registered (a taken branch or jump takes six cycles from its X to its target's X), since
 2cfa8fb the load and fetch bank selects are decoded a stage early and the timer and
 external interrupt lines are registered in the core (an interrupt is taken one cycle
 later), since 9704e40 a misaligned jump, branch or access traps from M1, one cycle
