@@ -124,17 +124,17 @@ leaves the others running.
      - What it clears
      - What it leaves alone
    * - ``rst_n`` low
-     - Every clk-domain flop of the copies and of tree S: pipeline, memory controller,
+     - The clk-domain flops of the copies and of tree S: pipeline, memory controller,
        peripherals, injection control, disagreement counters, the MBIST hold
-     - Ring registers (rclk), TAP and BIST status (tck), the memory contents until
-       zero-fill runs
+     - Ring registers (rclk), TAP and BIST status (tck), a ring snapshot already taken,
+       the memory contents until zero-fill runs
    * - Watchdog expiry
      - As ``rst_n``, but only once the access in progress has ended with all its bus
        cycles, and RESET_CAUSE records it
      - Ring, TAP, disagreement counters
    * - ``ring_rst_n`` low
      - The ring's shift register and handshake (rclk domain) only
-     - Everything else
+     - Everything else, including the write fields of an update already sent
    * - ``trst_n`` low (or TAP in Test-Logic-Reset)
      - TAP registers; aborts a running BIST and holds the BIST engine and its outputs
        in reset
@@ -600,13 +600,16 @@ leaves reset at the second rising edge of ``rclk``; a frame must start after tha
 
 1. Capture. On the first ``rclk`` rising edge that sees ``ring_sel`` high, the ring asks
    the clk domain for a snapshot through a request and acknowledge handshake. The shift
-   register is loaded from the snapshot on the 8th rising edge after that first edge.
+   register is loaded from the snapshot on the 8th rising edge after that first edge. A
+   clk-domain reset during the capture gives either the whole snapshot taken before it,
+   with VALID = 1, or a frame with VALID = 0.
 2. Shift. From the 9th rising edge on, each rising edge with ``ring_sel`` high shifts
    the 384-bit register by one: ``ring_di`` enters at bit 383 and ``ring_do`` shows bit 0.
    ``ring_do`` changes only after rising edges.
 3. Update. The first rising edge that sees ``ring_sel`` low hands the register's write
    fields to the clk domain through a second handshake, which applies them if KEY is
-   0xA5.
+   0xA5. An update cut by a reset of either domain is applied with the fields sent or
+   not at all.
 
 .. list-table::
    :header-rows: 1

@@ -341,6 +341,14 @@ Not covered here
 - The fetch of a corrected word in every buffer state. The core unit test
   (``test_suspect``) runs random programs with a single error in any of the 39 bits of
   30% of fetched words. Run once with the held cycle left out, it reported 260 errors.
+- A reset of either domain at a chosen point of a ring handshake cannot be aimed from the
+  pads, and a zero-delay simulation clears every bit of a register at once. The ring unit
+  test (``tests/unit/keelson_ring_tb.sv``) runs 1,200 frames with unrelated clocks and
+  both resets aimed at random points of each handshake. It checks that the snapshot and
+  the write fields never change while the other side may sample them, that every frame is
+  one whole snapshot of its own request or zero, and that every applied update carries
+  the fields sent. With the snapshot and write fields reset by their own domains, it
+  reports over 100 failures of each of the first two checks.
 - Scan shift and capture (``test_mode`` = 1) are tested on the placed netlist by their own
   scripts (see below). The bench never raises ``test_mode`` (see Coverage).
 - The hold of D behind a CSR write (a read, the trap vector, mstatus.MIE and both

@@ -68,8 +68,9 @@ module keelson_ring #(
 
   // CAPTURE HANDSHAKE
   // The request is held from the first edge to the load. The snapshot is taken only if
-  // the acknowledge was low during this request and is high at the load; otherwise the
-  // clk domain did not answer in time and the frame is loaded as zero (VALID = 0).
+  // the acknowledge was low during this request and is high at the load. Otherwise the
+  // clk domain was in reset or did not answer in time, and the frame is loaded as zero
+  // (VALID = 0).
   logic capture_req_q;
   logic ack_low_seen_q;
   logic snapshot_ok;
@@ -112,7 +113,9 @@ module keelson_ring #(
 
   // UPDATE HANDSHAKE
   // The write fields are held in their own register from the request until the next
-  // accepted update. An update that finds the previous one still open is dropped.
+  // accepted update. An update that finds the previous one still open is dropped. The
+  // register has no reset, so that a ring reset cannot change the fields while tree S may
+  // be sampling them. It loads only once tree S has dropped the previous acknowledge.
   logic        update_req_q;
   logic [19:0] write_q;
   logic        update_take;
@@ -137,12 +140,8 @@ module keelson_ring #(
     .gclk_o    (write_clk)
   );
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_q <= 20'd0;
-    end else begin
-      write_q <= frame_q[19:0];
-    end
+  always_ff @(posedge write_clk) begin
+    write_q <= frame_q[19:0];
   end
 
   assign update_req_o = update_req_q;

@@ -20,13 +20,15 @@ module keelson_ring_port #(
 );
 
   // REQUEST SYNCHRONIZERS
-  // Synchronizers and acknowledges reset to one, so a request that is still high when
-  // the clk domain leaves reset is acknowledged without being served.
+  // The synchronizers, the capture's last-request flop and the update acknowledge reset to
+  // one, so a request that is still high when the clk domain leaves reset is not taken.
   logic capture_req;
   logic update_req;
+  logic capture_seen_q;
+  logic capture_taken_q;
   logic capture_ack_q;
   logic update_ack_q;
-  logic capture_rise;
+  logic capture_take;
   logic update_rise;
 
   keelson_sync #(
@@ -47,38 +49,43 @@ module keelson_ring_port #(
     .q_o    (update_req)
   );
 
+  // The capture acknowledge rises one edge after the snapshot load and resets to zero, so
+  // the ring sees it high only for a snapshot loaded for its own request that has settled
+  // for a whole cycle, even when a reset asserts at the load edge.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      capture_ack_q <= 1'b1;
-      update_ack_q  <= 1'b1;
+      capture_seen_q  <= 1'b1;
+      capture_taken_q <= 1'b0;
+      capture_ack_q   <= 1'b0;
+      update_ack_q    <= 1'b1;
     end else begin
-      capture_ack_q <= capture_req;
-      update_ack_q  <= update_req;
+      capture_seen_q  <= capture_req;
+      capture_taken_q <= capture_take;
+      capture_ack_q   <= capture_req & (capture_ack_q | capture_taken_q);
+      update_ack_q    <= update_req;
     end
   end
 
-  assign capture_rise  = capture_req & ~capture_ack_q;
+  assign capture_take  = capture_req & ~capture_seen_q;
   assign update_rise   = update_req & ~update_ack_q;
   assign capture_ack_o = capture_ack_q;
   assign update_ack_o  = update_ack_q;
 
   // SNAPSHOT
-  // Loaded at the same edge that raises the acknowledge and then held, so the ring can
-  // read it once the acknowledge has passed its synchronizer.
+  // Kept without reset, so that a clk-domain reset cannot change the snapshot while the
+  // ring may be loading it. It is loaded only at the first edge that sees a new request.
   logic [BITS-1:32] snapshot_q;
   logic             snapshot_clk;
 
   keelson_clock_gate u_snapshot_gate (
     .clk_i     (clk_i),
-    .en_i      (capture_rise),
+    .en_i      (capture_take),
     .test_en_i (scan_en_i),
     .gclk_o    (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_ni) begin
-    if (!rst_ni) begin
-      snapshot_q <= '0;
-    end else if (clk_domain_ready_i) begin
+  always_ff @(posedge snapshot_clk) begin
+    if (clk_domain_ready_i) begin
       snapshot_q <= {snapshot_i, 1'b1};
     end else begin
       snapshot_q <= '0;

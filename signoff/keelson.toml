@@ -74,12 +74,12 @@ reason = "ring capture and update handshakes between rclk and tree S, BIST start
 scheme = "qualified"
 from = ["u_shared.u_ring_port.snapshot_o"]
 to = ["u_ring.frame_q"]
-reason = "the snapshot holds still from the capture request until the ring loads it, which it does only once the synchronized acknowledge is high"
+reason = "tree S loads the snapshot, which has no reset, only at the first edge that sees a new request and raises the acknowledge one edge later, and the ring loads it only with its synchronized acknowledge high after seeing it low in the same request, so the snapshot holds still from the acknowledge until the load edge; a clk-domain reset (rst_n or watchdog) clears the acknowledge but not the snapshot, so a reset before tree S's load gives a zero frame and one after it the whole snapshot or a zero frame; a ring reset drops the frame"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.write_o"]
-reason = "the write fields hold still while the update request is high, and tree S applies them on the synchronized request's rising edge"
+reason = "the write fields have no reset and load only once tree S has dropped the previous acknowledge, so they hold still from the update request until tree S has sampled them on the synchronized request's rising edge and the edge after it; a ring reset drops the request but leaves the fields, so tree S applies the fields sent or nothing; a clk-domain reset (rst_n or watchdog) holds the acknowledge high, so no update is taken and a request still high at its release is dropped"
 
 [[crossing]]
 scheme = "qualified"
