@@ -97,8 +97,11 @@ ir-map: $(SRAM_TYPICAL)
 
 # HAND-OFF VIEWS
 # The sealed GDS, the netlist, an abstract LEF and DEF, and for each corner the
-# extracted SPEF and a timing model, with the three modes' constraints beside them.
+# extracted SPEF and a timing model, with the three modes' constraints beside them,
+# all with propagated clocks. The views check then reads them back against the
+# database (VIEWS_ODB).
 VIEWS_DIR = build/views
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(abspath $(FLOW_BUILD))/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
@@ -114,14 +117,15 @@ views: gds $(SRAM_VIEWS) $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  libs="$(VIEW_LIBS_slow)"; test $$corner = typ && libs="$(VIEW_LIBS_typ)"; test $$corner = fast && libs="$(VIEW_LIBS_fast)"; \
-	  KEELSON_ROOT=$(CURDIR) VIEWS_RESULTS=$(abspath $(FLOW_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  KEELSON_ROOT=$(CURDIR) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
 	    openroad -no_init -threads $(FLOW_CORES) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final_sealed.gds $(VIEWS_DIR)/keelson.gds
-	cp constraints/*.sdc constraints/*.tcl $(VIEWS_DIR)/
+	cp $(SEALED_GDS) $(VIEWS_DIR)/keelson.gds
 	for view in keelson.gds keelson.v keelson.lef keelson.def keelson_slow.lib keelson_typ.lib keelson_fast.lib \
-	  keelson_slow.spef keelson_typ.spef keelson_fast.spef; do test -s $(VIEWS_DIR)/$$view || { echo "no $$view"; exit 1; }; done
+	  keelson_slow.spef keelson_typ.spef keelson_fast.spef keelson_func.sdc keelson_scan_shift.sdc keelson_mbist.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "no $$view"; exit 1; }; done
+	scripts/check_views $(VIEWS_ODB) --views $(VIEWS_DIR) --sram-views $(FLOW_BUILD)/lib --report $(VIEWS_DIR)/check_views.rpt
 
 # OWN CHECKS ON THE FINAL DATABASE
 # What the sign-off command does not measure, on the routed design: floorplan targets
