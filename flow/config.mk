@@ -117,18 +117,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the detailed router clears less overflow in an hour than the global router in half
 # an hour, so the longer one is kept. The IMEM block's gaps need the real fix.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -allow_congestion -verbose
-# Detailed routing is bounded, and the leftover violations go to the report and to
-# sign-off's DRC. The end iteration counts from 0, so 1 allows two rounds: r11's first
-# round took 3 h 24 min at 12 threads and left 435,514 violations, 290,000 of them shorts
-# on Metal2 and Metal3, and its second was stopped. A routed database waits for the
-# congestion fix. The antenna repair after it, which reruns the router, is left out too.
+# Detailed routing (flow/detail_route.tcl, after flow/route_nets.tcl) is bounded, and the
+# leftover violations go to the report and to sign-off's DRC. The end iteration counts
+# from 0, so 1 allows two rounds: r11's first round took 3 h 24 min at 12 threads and
+# left 435,514 violations, 290,000 of them shorts on Metal2 and Metal3, and its second
+# was stopped. A routed database waits for the congestion fix.
 export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Antennas are repaired after detailed routing only. After global routing each round
-# reroutes thousands of nets through all congestion rounds: r10's first round had not
-# ended after 50 minutes.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
-export PRE_DETAIL_ROUTE_TCL = $(KEELSON_FLOW)/route_nets.tcl
+# Antennas are repaired after global routing and again after detailed routing, where
+# each round also reroutes in detail within the same bound.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
 # Decap cells placed after routing break spacing to the wires, so the rows are

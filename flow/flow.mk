@@ -7,6 +7,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wil
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/keelson/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/keelson/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports
+ORFS_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/keelson/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 SRAM_VIEWS = $(addprefix $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
 
@@ -34,7 +35,8 @@ TRIM_INPUTS = $(FLOW_BUILD)/stamps/cts.sha256 "flow/config.mk@SOURCES+LIBRARIES+
 CTS_REPAIR_INPUTS = $(FLOW_BUILD)/stamps/trim.sha256 "flow/config.mk@SOURCES+LIBRARIES+CLOCK TREE" $(CONSTRAINTS) \
   flow/plan.tcl flow/post_cts.tcl flow/fence_buffers.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/stamps/cts-repair.sha256 flow/config.mk@SOURCES+LIBRARIES+ROUTING \
-  flow/plan.tcl flow/global_route.tcl flow/route_setup.tcl flow/route_nets.tcl flow/fence_buffers.tcl
+  flow/plan.tcl flow/global_route.tcl flow/route_setup.tcl flow/route_nets.tcl flow/detail_route.tcl flow/antenna_report.tcl \
+  flow/fence_buffers.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/stamps/route.sha256 flow/config.mk@SOURCES+LIBRARIES+FINISHING
 GDS_INPUTS = $(FLOW_BUILD)/stamps/final.sha256 $(FLOW_BUILD)/outline.mk flow/fill_active.py
 
@@ -138,13 +140,17 @@ do-cts-repair:
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_cts.tcl RUN_LOG_NAME_STEM=4_3_repair
 
 # ROUTING
+# Global and detailed routing, each with its antenna repair. The stage fails when the
+# router's last antenna check still finds a violation.
 route: cts-repair
 	$(STAGE) route $(FLOW_RESULTS)/5_2_route.odb $(ROUTE_INPUTS) -- $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk do-route
 
 .PHONY: do-route
 do-route:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route
+	rm -f $(ORFS_REPORTS)/drt_antennas.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	tclsh flow/antenna_report.tcl $(ORFS_REPORTS)/drt_antennas.log $(FLOW_LOGS)/5_2_route.log
 
 # FINISHING
 # Fill cells, the final report with extraction, and the merge of the cells' GDS.

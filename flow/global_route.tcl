@@ -17,8 +17,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# Diodes may not join a net marked do-not-touch (ODB-0373 on rst_n_core in r10), so the
-# marks are lifted for the repair and set again after it.
+# The ratios are repaired with a margin of 30%, for the detailed router's longer wires,
+# so that fewer nets are left to the repair after detailed routing, whose every round
+# reroutes in detail. Diodes may not join a net marked do-not-touch (ODB-0373 on rst_n_core in
+# r10), so the marks are lifted for the repair and set again after it.
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {
@@ -26,9 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held_nets $net
   }
 }
-if {$::env(MAX_REPAIR_ANTENNAS_ITER_GRT) > 0} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-}
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
 foreach net $held_nets {
   $net setDoNotTouch 1
 }

@@ -408,6 +408,22 @@ check layers {
   lrange $faults 0 19
 }
 
+# ANTENNA REPAIR
+# The flow repairs antennas after global routing and after detailed routing.
+check antennas {
+  set faults {}
+  if {$::env(MAX_REPAIR_ANTENNAS_ITER_GRT) < 1} {
+    lappend faults "no antenna repair after global routing (MAX_REPAIR_ANTENNAS_ITER_GRT $::env(MAX_REPAIR_ANTENNAS_ITER_GRT))"
+  }
+  if {$::env(SKIP_ANTENNA_REPAIR_POST_DRT) != 0} {
+    lappend faults "the antenna repair after detailed routing is skipped (SKIP_ANTENNA_REPAIR_POST_DRT $::env(SKIP_ANTENNA_REPAIR_POST_DRT))"
+  }
+  if {$::env(MAX_REPAIR_ANTENNAS_ITER_DRT) < 1} {
+    lappend faults "no antenna repair after detailed routing (MAX_REPAIR_ANTENNAS_ITER_DRT $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))"
+  }
+  set faults
+}
+
 # REPORT
 set failed 0
 set report [open $report_file w]
