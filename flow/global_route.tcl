@@ -19,8 +19,8 @@ estimate_parasitics -global_routing
 # ANTENNAS
 # The ratios are repaired with a margin of 30%, for the detailed router's longer wires,
 # so that fewer nets are left to the repair after detailed routing, whose every round
-# reroutes in detail. Diodes may not join a net marked do-not-touch (ODB-0373 on rst_n_core in
-# r10), so the marks are lifted for the repair and set again after it.
+# reroutes in detail. Diodes may not join a net marked do-not-touch (ODB-0373 on
+# rst_n_core in r10), so the marks are lifted for the repair and set again after it.
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {
