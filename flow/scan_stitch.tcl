@@ -3,7 +3,7 @@ source $::env(KEELSON_FLOW)/scan_check.tcl
 # RESET NETS
 # Held from timing-driven placement's repair by place_resets.tcl, and given buffer trees
 # below.
-foreach net $::held_reset_nets {
+foreach net [concat $::held_reset_nets $::held_ring_nets] {
   $net setDoNotTouch 0
 }
 
@@ -181,14 +181,19 @@ foreach chain {0 1 2 3} prefix {u_copy_a/ u_copy_b/ u_copy_c/ shared_} {
 }
 set scan_buffers $::tree_buffers
 
-# RESET TREES
-# Each held reset net gets a tree like the scan enable's. Its buffers carry the name of
-# the copy or block whose flops they drive, so that they join its band.
+# RESET AND RING TREES
+# Each held net gets a tree like the scan enable's. Its buffers carry the name of the
+# copy or block whose flops they drive, so that they join its band.
 set reset_index 0
-foreach net $::held_reset_nets {
+set ring_index 0
+foreach net [concat $::held_reset_nets $::held_ring_nets] {
   set name [$net getName]
   set prefix [expr {[regexp {^(u_copy_[abc]/|u_ring/)} $name -> owner] ? $owner : "shared_"}]
-  set kind reset[incr reset_index]
+  if {[lsearch -exact $::held_ring_nets $net] >= 0} {
+    set kind ring[incr ring_index]
+  } else {
+    set kind reset[incr reset_index]
+  }
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -210,7 +215,7 @@ foreach net $::held_reset_nets {
       [lindex $item 2] connect $net
     }
   }
-  utl::info FLW 923 "Reset net $name: $::tree_buffers buffers in [expr {$level - 1}] levels."
+  utl::info FLW 923 "Held net $name: $::tree_buffers buffers in [expr {$level - 1}] levels."
 }
 connect_supplies
 
