@@ -33,7 +33,7 @@ CTS_INPUTS = $(FLOW_BUILD)/stamps/place.sha256 "flow/config.mk@SOURCES+LIBRARIES
 TRIM_INPUTS = $(FLOW_BUILD)/stamps/cts.sha256 "flow/config.mk@SOURCES+LIBRARIES+CLOCK TREE" $(CONSTRAINTS) \
   flow/plan.tcl flow/trim.tcl flow/fence_buffers.tcl
 CTS_REPAIR_INPUTS = $(FLOW_BUILD)/stamps/trim.sha256 "flow/config.mk@SOURCES+LIBRARIES+CLOCK TREE" $(CONSTRAINTS) \
-  flow/plan.tcl flow/post_cts.tcl flow/fence_buffers.tcl
+  flow/plan.tcl flow/post_cts.tcl flow/scan_hold.tcl flow/cts_report.tcl flow/hold_check.awk flow/fence_buffers.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/stamps/cts-repair.sha256 flow/config.mk@SOURCES+LIBRARIES+ROUTING \
   flow/plan.tcl flow/global_route.tcl flow/route_setup.tcl flow/route_nets.tcl flow/detail_route.tcl flow/antenna_report.tcl \
   flow/fence_buffers.tcl
@@ -136,8 +136,25 @@ do-trim:
 	test -s $(FLOW_REPORTS)/trim.rpt
 
 do-cts-repair:
+	rm -f $(FLOW_REPORTS)/cts_repair.rpt
 	KEELSON_REPORTS=$(FLOW_ROOT)/$(FLOW_REPORTS) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_cts.tcl RUN_LOG_NAME_STEM=4_3_repair
+	KEELSON_REPORTS=$(FLOW_ROOT)/$(FLOW_REPORTS) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_3_scan_hold
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk cts-hold-check CTS_CHECK_ODB=4_cts.odb
+
+# Slack of the repaired tree in each mode, and the hold check on it. CTS_CHECK_ODB
+# names another database of the stage's results to check.
+CTS_CHECK_ODB ?= 4_cts.odb
+
+.PHONY: cts-hold-check
+cts-hold-check:
+	sed -i '/_final_/d' $(FLOW_REPORTS)/cts_repair.rpt 2>/dev/null || true
+	for mode in func scan_shift; do \
+	  KEELSON_REPORTS=$(FLOW_ROOT)/$(FLOW_REPORTS) KEELSON_MODE=$$mode KEELSON_ODB=$(CTS_CHECK_ODB) \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=4_3_report_$$mode || exit 1; \
+	done
+	awk -f flow/hold_check.awk $(FLOW_REPORTS)/cts_repair.rpt
 
 # ROUTING
 # Global and detailed routing, each with its antenna repair. The stage fails when the

@@ -135,3 +135,28 @@ proc load_bank {inst} {
   set banks [lsort -unique $banks]
   return [expr {[llength $banks] == 1 ? [lindex $banks 0] : ""}]
 }
+
+# A stage's database timed in one mode: the mode's constraints on the built tree, with
+# the clocks propagated, in place of the flow's single constraint file.
+proc load_mode {odb mode} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  set ::clock_tree_built 1
+  read_sdc $::env(KEELSON_ROOT)/constraints/keelson_$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Worst and total slack of setup and hold at each corner, as report lines.
+proc slack_lines {stage} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines "${stage}_setup_wns_${corner}_ns = [format %.3f [expr {min(0.0, [sta::worst_slack_scene $scene max] * 1e9)}]]"
+    lappend lines "${stage}_setup_tns_${corner}_ns = [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]"
+    lappend lines "${stage}_hold_wns_${corner}_ns = [format %.3f [expr {min(0.0, [sta::worst_slack_scene $scene min] * 1e9)}]]"
+    lappend lines "${stage}_hold_tns_${corner}_ns = [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]"
+  }
+  return $lines
+}

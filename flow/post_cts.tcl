@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(KEELSON_FLOW)/plan.tcl
 load_design 4_2_trim.odb 4_cts.sdc
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -10,17 +11,6 @@ set ::clock_tree_built 1
 read_sdc $::env(KEELSON_SDC)
 estimate_parasitics -placement
 
-proc slack_lines {stage} {
-  set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    lappend lines "${stage}_setup_wns_${corner}_ns = [format %.3f [expr {min(0.0, [sta::worst_slack_scene $scene max] * 1e9)}]]"
-    lappend lines "${stage}_setup_tns_${corner}_ns = [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]"
-    lappend lines "${stage}_hold_wns_${corner}_ns = [format %.3f [expr {min(0.0, [sta::worst_slack_scene $scene min] * 1e9)}]]"
-    lappend lines "${stage}_hold_tns_${corner}_ns = [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]"
-  }
-  return $lines
-}
 set lines [slack_lines before]
 
 # SETUP REPAIR
@@ -98,5 +88,5 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_db $::env(RESULTS_DIR)/4_3_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -65,7 +65,8 @@ proc clock_tree {iterm} {
   return $tree
 }
 
-# The input pins that a net reaches directly or through the buffers that repair adds.
+# The input pins that a net reaches directly, through the buffers and delay cells that
+# repair adds, or through a chain's scan input gate.
 proc buffered_loads {net} {
   set loads {}
   set nets [list $net]
@@ -80,7 +81,10 @@ proc buffered_loads {net} {
       }
       set inst [$iterm getInst]
       set output [$inst findITerm X]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+      set master [[$inst getMaster] getName]
+      set passes [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+        [string match *scan_in_gate? [plain_name $inst]]}]
+      if {$passes && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
       } else {
         lappend loads $iterm

@@ -58,11 +58,28 @@ foreach chain {0 1 2 3} {
   dict set order $chain [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 }
 
+# SCAN INPUT GATES
+# Each scan input enters its chain through an AND with test_mode. In flight test_mode is
+# 0, so the pad's functional net has no path into the chain, and in scan shift the hold
+# delay that the chain's clock insertion calls for goes on the gate's own net.
+set test_mode_net [[[find_plain_inst u_pads/u_pad_test_mode] findITerm p2c] getNet]
+set scan_inputs {}
+foreach chain {0 1 2 3} prefix {u_copy_a/ u_copy_b/ u_copy_c/ shared_} {
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${prefix}scan_in_gate$chain]
+  $gate setLocation {*}[lrange [lindex [dict get $order $chain] 0] 0 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [[[find_plain_inst u_pads/u_pad_gpio$chain] findITerm p2c] getNet]
+  [$gate findITerm B] connect $test_mode_net
+  set net [odb::dbNet_create $block ${prefix}scan_in$chain]
+  [$gate findITerm X] connect $net
+  lappend scan_inputs $net
+}
+
 # STITCHING
-# Each chain runs from its scan-in pad's core-side net through SCD and Q to the scan
-# input of its output multiplexer in the pads, which held a tie cell until now.
+# Each chain runs from its scan input gate through SCD and Q to the scan input of its
+# output multiplexer in the pads, which held a tie cell until now.
 foreach chain {0 1 2 3} {
-  set previous [[[find_plain_inst u_pads/u_pad_gpio$chain] findITerm p2c] getNet]
+  set previous [lindex $scan_inputs $chain]
   set index 0
   foreach item [dict get $order $chain] {
     set flop [lindex $item 2]
