@@ -671,6 +671,19 @@ Timing at the slow corner, with 5% derates and 250 ps setup uncertainty:
      - three cycles, at the pad
      - 22.5 ns less the pad delay and tree latency
 
+Pad paths count from the ``clk`` pad over three cycles, 22.55 ns. An output must reach
+its pad 10.0 ns before the third edge, which leaves 12.30 ns after the 0.25 ns
+uncertainty for the tree's insertion delay, the register, the pad voter, the wire and the
+output pad (about 4.4 ns into 8 pF at the slow corner). An input leaves its pad up to
+9.0 ns after the edge and must reach each copy's register before that copy's third
+edge. Every pad is driven and sampled by registers of all three copies, and copy A's are
+clocked about 0.5 ns before the mean arrival at the pad registers and copy C's about
+0.5 ns after it. A copy C output therefore has 0.5 ns less than the mean, and a copy A
+input 0.5 ns less. Hold at the pads is checked at the launch edge, so each input must
+reach a copy's register after that copy's own clock edge, and hold repair delays the
+inputs by about the insertion delay. The tree repair's report gives the worst pad path
+of each copy at both corners.
+
 Early-to-late paths need a minimum delay of the offset: 0.5 ns from A into B and 1.0 ns
 from A into C, about 0.47 times that at the fast corner plus skew. With 250 ps of skew in
 each tree this is one or two delay cells on each cross-voted bit.

@@ -1,14 +1,20 @@
-# Hold met in both modes at both corners after the tree's repair. Setup in scan shift is
-# read and reported but does not stop the flow, as the setup miss of the whole design
-# does not. A missing or unparsed line fails.
+# Hold met in both modes at both corners after the tree's repair, on every path and on
+# each copy's pad paths. Setup in scan shift and on each copy's pad paths is read and
+# reported but does not stop the flow, as the setup miss of the whole design does not.
+# A missing or unparsed line fails.
 BEGIN {
   FS = " = "
   split("slow fast", corners, " ")
+  split("a b c", copies, " ")
   for (j in corners) {
     corner = corners[j]
     gated["func_final_hold_wns_" corner "_ns"] = 1
     gated["scan_shift_final_hold_wns_" corner "_ns"] = 1
     reported["scan_shift_final_setup_wns_" corner "_ns"] = 1
+    for (i in copies) {
+      gated["func_final_port_hold_copy_" copies[i] "_" corner "_ns"] = 1
+      reported["func_final_port_setup_copy_" copies[i] "_" corner "_ns"] = 1
+    }
   }
 }
 

@@ -55,6 +55,16 @@ reason = "the flight board loads every output with 8 pF, inside the pads' charac
 name = ["u_shared/u_*mem_bank*/u_sram/A_DOUT*"]
 reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, a unit slip for 64 fF that no load meets; the SDC holds these pins to 64 fF"
 
+# COPY OFFSETS AT THE PADS
+[[timing.offset]]
+name = ["u_copy_a/u_periph/u_xbus/*", "u_copy_a/u_periph/u_gpio/*", "u_copy_a/u_periph/u_boot/*",
+        "u_copy_a/u_periph/u_uart*/*", "u_copy_a/u_*reset_sync/u_sync/*", "u_clocks/*_a_q*",
+        "u_clocks/u_release_a/*",
+        "u_copy_c/u_periph/u_xbus/*", "u_copy_c/u_periph/u_gpio/*", "u_copy_c/u_periph/u_boot/*",
+        "u_copy_c/u_periph/u_uart*/*", "u_copy_c/u_*reset_sync/u_sync/*", "u_clocks/*_c_q*",
+        "u_clocks/u_release_c/*"]
+reason = "every pad is driven and sampled by registers of all three copies, whose trees run 0.5 ns apart by design, so copy A's pad registers are clocked about 0.5 ns before the mean and copy C's about 0.5 ns after it; the three-cycle pad budgets are derived with the offset in Specification, Budgets"
+
 # SCAN
 [[inserted]]
 hold = { test_mode = 0 }
