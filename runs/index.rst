@@ -682,3 +682,30 @@ corner unless marked; a dash means the stage did not produce the figure.
      - 0
      - \-
      - 126,711 cells, 60.4%; t62 with the load path, 96,073 logic cells, over the size bar
+   * - t65
+     - 5d50144 (RTL and flow of t63)
+     - placement; tree, trim and repair
+     - -0.70 placed; -1.27 after the tree
+     - -51 placed; -735 after the tree
+     - func 0; scan shift -4.27 (fast -2.16), not repaired by that flow
+     - 0
+     - \-
+     - 127,107 cells placed, as t63
+   * - r12a
+     - first attempt at adef37a (integration branch)
+     - placement; tree, trim and repair
+     - -0.88 placed; -3.51 after the tree
+     - -313 placed; -1,376 after the tree
+     - func 0; scan shift -0.004 (fast)
+     - 0
+     - \-
+     - 126,839 cells placed; scan hold delay on the GPIO pads' own nets
+   * - r12
+     - adef37a
+     - placement; tree, trim and repair
+     - -0.88 placed; -1.23 after the tree
+     - -154 placed; -923 after the tree
+     - func 0; scan shift 0 (fast 0); -3.96 (fast -2.01) before its repair
+     - 0
+     - \-
+     - 127,140 cells, 60.4%; 95,180 logic cells; scan input gates, ring nets held

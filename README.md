@@ -10,7 +10,7 @@ external SRAM and PROM bus with check bits, SPI boot, timer, watchdog, two UARTs
 a register ring for the disagreement counters and a JTAG TAP with memory BIST, on 77
 pads.
 
-![Placed layout of t63, the RTL and flow of commit 0ee922a](runs/layout.png)
+![Placed layout of r12, the RTL and flow of commit adef37a](runs/layout.png)
 
 ## Status
 
@@ -94,8 +94,18 @@ times; placement's third repair is undone when its legalization leaves WNS worse
 places at -0.70 ns (TNS -51 ns over 234 endpoints), led by
 copy C's bypass code through X (-0.70 ns) and the load data into W (-0.62 ns); t61,
 without the load path change, placed at -0.64 ns (runs/t58_late_inputs_last.rst). RTL
-freeze is not declared, since placed timing still calls for RTL changes. Figures name
-their run or commit; the run records are in `runs/`.
+freeze is not declared, since placed timing still calls for RTL changes. Since adef37a
+the tree's repair also repairs hold in scan shift, where each scan input enters its chain
+through an AND with ``test_mode``, and the stage stops on a hold miss in either mode; the
+ring's snapshot and write fields keep their values through either side's reset; the
+hand-off views are timed with propagated clocks and checked against the timer; antennas
+are repaired after global and after detailed routing, and the routing stage stops on any
+left; and the copies' pad registers are listed as clocked apart for sign-off's clock
+check. r12, the RTL and flow of adef37a, places at -0.88 ns and after the tree and
+repair reads -1.23 ns of setup in func, with hold met in func and scan shift at both
+corners, where t65 (the RTL and flow of 5d50144) had read -4.27 ns of scan-shift hold
+(runs/r12_scan_hold.rst). Figures name their run or commit; the run records are in
+`runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +122,10 @@ their run or commit; the run records are in `runs/`.
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t63, t61); 3 in t57; 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 425a3d6 (19 min 45 s, clean clone, empty HOME); 45fd322 (19 min 23 s); e71992f (22 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
-| Scan shift through every chain | passes | passes, four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs | `scripts/scan_shift_sim` on r11's final netlist |
+| Scan shift through every chain | passes | passes in a simulation without delays, which shows each chain's order and connections only: four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs. Hold in scan shift rests on the tree repair's timing of mode `scan_shift` below and on sign-off's hold check in that mode, which has not run on a routed database | `scripts/scan_shift_sim` on r11's final netlist |
+| Hold in scan shift after the tree | 0 at both corners | 0 slow, 0 fast (r12, placement parasitics); -4.27 ns slow and -2.16 ns fast on t65's tree, before the flow repaired it | `make cts-repair` (cts-hold-check), r12 and t65 (runs/r12_scan_hold.rst) |
+| Pad paths of each copy after the tree | slack 0 or better, three-cycle budgets (Specification, Budgets) | setup -0.28, -0.59 and -0.77 ns slow for copies A, B and C; hold met at both corners (r12); t65: -0.25, -0.35 and -0.59 ns | cts-hold-check's report, r12 and t65 (runs/r12_scan_hold.rst) |
+| Hand-off timing models | every clock-to-output, setup and hold arc within 0.1 ns of the timer with propagated clocks | pass on a copy of t65's tree without wires, where views written the old way failed 168 items (copy C's `uart0_tx` clock-to-output 4.76 ns against 7.25 ns); not yet made from a routed database | `scripts/check_views` (runs/r12_scan_hold.rst) |
 | Scan capture through a gate held shut | the 67 flops behind it keep their bits | pass, three random starts | `scripts/scan_capture_sim` on r11's final netlist |
 | clk flops behind a unit clock gate | at least 90%, at most two levels | 99.8% behind a gate, 98.9% behind a unit gate, two levels at most | `scripts/check_gating` on r11's final netlist |
 | Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_sim` on r11's final netlist |
@@ -121,13 +134,13 @@ their run or commit; the run records are in `runs/`.
 | Static IR drop at 1.25 times full load | 2% per rail | pass as an estimate: VDD 0.94%, VSS 1.55% at 74.4 mW (r11's final database with every supply pin connected, global-route parasitics, typical SRAM view, VSS fed at five points); sign-off's own IR check found no extracted wire | `scripts/ir_map` with r11's workload activity (runs/r11_ir_map.png) |
 | Copy offsets, windows and skew | B - A and C - B 500 +/- 25 ps slow, windows at least 50 ps, skew 250 ps | fail on t42's tree: offsets met at the slow corner (B - A 515, C - B 485 ps), windows 280 and 224 ps slow, 34 ps (B - A) typical, -93 and -5 ps fast; skew S 379, A 255, B 264 ps slow, S 288, A 263, C 275 ps typical, S 338, A 280, C 323 ps fast, twelve failing items. On t37's tree six items failed: offsets met at the slow corner (B - A 520, C - B 491 ps), windows 360 and 334 ps slow, 137 and 150 ps typical, -20 and 24 ps fast; skew S 326, A 155, B 155, C 250 ps slow, S 258 and C 271 ps typical, C 285 ps fast (t37's tree; t36's: S 335 ps slow, fast windows -35 and 32 ps) | `scripts/check_clock_offsets` on the trees of t42 and t37, the trim reports of t37 and t36 (runs/t41_late_inputs.rst, runs/t32_voter_order.rst) |
 | Clock roots on the built tree | four roots, no cell on two trees | pass, with ten SRAM antenna diodes on clock nets noted (the check counted them as data pins until cc7b902) | `scripts/check_clock_roots` on r11's final database |
-| Hold after the tree | 0 | 0 at both corners in the repair's own report, with 1,302 hold buffers (t42); 1,314 in t37, 698 in t36, 1,441 in t34, 2,244 in t27 | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
+| Hold after the tree | 0 | 0 at both corners in func and in scan shift (r12); 0 at both corners in the repair's own report, with 1,302 hold buffers (t42); 1,314 in t37, 698 in t36, 1,441 in t34, 2,244 in t27 | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
 | Setup after the tree | WNS 0 (133 MHz closed in every mode and corner) | -1.77 ns, TNS -1,606 ns (t42, RTL of c3d8b86, flow of e71992f); -1.83 ns, TNS -1,842 ns with the flow of 550e97d (t37); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
 | Global-route overflow after the tree | 0 | 40,636 in a probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 36,264 of it in the bands (t42's tree); 44,675 in that probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 40,369 of it in the bands (t37's tree); 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t42 (runs/t41_late_inputs.rst), t37 (runs/t32_voter_order.rst), t19 (commit 21edba0), r10 |
 | Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
-| Every sign-off check, three modes and corners | SIGNOFF PASS | SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
+| Every sign-off check, three modes and corners | SIGNOFF PASS | not run since r11, since no routed database exists and the routing stage now stops on antenna violations left after detailed routing. SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
 
 The size check passes with 821 cells to spare (t63), so the next RTL change must pay
 for its own cells; X's outputs taking the sum last (t62) cost 794 of them and are not in
@@ -135,6 +148,30 @@ main.
 
 ## Open
 
+- Scan shift setup: -2.15 ns at the slow corner (r12, the path as read in r12a) on the bound of one clk
+  period that the crossing constraints put on every asynchronous input, from `rst_n`
+  through the reset filter and the clk domain's ready level into the ring port's
+  snapshot registers, as t65 did at -1.86 ns. It is reported by the tree's repair and
+  not repaired (runs/r12_scan_hold.rst).
+- Pad paths: the three-cycle budgets do not yet absorb the copies' offset at the slow
+  corner. In t65 copy C's GPIO output enable reached its pad 0.59 ns late: its register
+  is clocked 5.03 ns after the pad, and 2.8 ns of wire and buffers and 4.4 ns of pad
+  into 8 pF follow. Repair after the tree works only the worst paths.
+- Hand-off views: the timing models have not met real parasitics, since nothing is
+  routed. The timing model writer gives the bidirectional pads (`mem_ad`, `mem_cb`,
+  `gpio`) no arcs, so the views say nothing of the bus data pads, and inputs that only a
+  crossing bound constrains are listed by the check but not compared.
+- Antennas: the repair after detailed routing (`flow/detail_route.tcl`, which takes the
+  decap cells out around each round and puts back those whose sites stay free) has run
+  on a small test design only. On t65's tree the global route's repair took 576
+  violating nets to one in three rounds (462 diodes, 414 jumpers, 0.03 ns of WNS), and
+  the repair diodes join no fence group. `make final` and `make gds` stop until detailed
+  routing ends without an antenna violation.
+- Ring: the capture acknowledge's extra cycle, metastability, and the clk domain
+  dropping its acknowledge within one rclk period are argued from the design; the unit
+  bench `keelson_ring_tb` runs without delays. A watchdog reset clears the ring port's
+  CLEAR flag while the disagreement counters, which only the pin reset clears, load from
+  it on the same clock; whether that reset's path to them is timed was not checked.
 - Timing now (t63, 0ee922a): WNS -0.70 ns, TNS -51 ns over 234 endpoints. Copy C's
   bypass code into X leads (-0.70 ns, 116 endpoints: the voter, the select's fanout, the
   bypass AND-OR, the operand multiplexers, the adder and X's result into M1), then M3's
@@ -306,8 +343,8 @@ Python 3. The test programs are assembled with GNU binutils for RISC-V (Debian p
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make images` | Assembles `tests/cases/*.S` and computes the expected signatures |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each is redone only when the content of its inputs changed |
-| `make cts`, `make trim`, `make cts-repair`, `make route`, `make final`, `make gds` | The back-end stages: clock tree below the hand cells, trim of the delay lines (`TRIM_STRICT=0` goes on past a missed target), repair after the tree, routing, fill and GDS, seal ring and chip fill |
-| `make views` | Hand-off views in `build/views`: sealed GDS, netlist, LEF and DEF, SPEF and a timing model for each corner, the constraints (not run yet: nothing is routed) |
+| `make cts`, `make trim`, `make cts-repair`, `make route`, `make final`, `make gds` | The back-end stages: clock tree below the hand cells, trim of the delay lines (`TRIM_STRICT=0` goes on past a missed target), repair after the tree in func and scan shift (the stage fails on a hold miss in either mode), global and detailed routing each with antenna repair (the stage fails if the router's last antenna check finds a violation), fill and GDS, seal ring and chip fill |
+| `make views` | Hand-off views in `build/views`: sealed GDS, netlist, LEF and DEF, and for each corner the SPEF and a timing model timed with propagated clocks; each mode's constraints written flat with propagated clocks; the models checked against the timer by `scripts/check_views` (not run yet: nothing is routed) |
 | `make model` | The Murphi models (outside CI) |
 | `make gating-check`, `make reset-sim`, `make clock-roots` | Clock-gating share, four-state reset simulation and clock-root trace on a netlist (`NETLIST=...`, outside CI) |
 | `make scan-capture-sim`, `scripts/scan_shift_sim` | Scan capture through a gate held shut, and shifts through every chain, on the placed netlist (outside CI) |
