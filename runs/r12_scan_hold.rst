@@ -97,6 +97,15 @@ repair was -13.2 ns slow and -6.9 ns fast, all on the chains. Pad hold was met w
 domain's ready level into the snapshot registers' D pins, the path read in r12a. Func setup after the tree is
 -1.23 ns against t65's -1.27 ns, within the spread between placements.
 
+The sign-off command's crossings and structure checks ran on r12's repaired tree, from
+a scratch copy of the configuration whose database is ``4_cts.odb``::
+
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  crossings    14 of 14 items passed, 39 s
+
+The crossings check verifies structure only and notes that the data's stability is left
+to the bench, which for the ring is the unit bench ``keelson_ring_tb``.
+
 Views
 -----
 

@@ -137,7 +137,7 @@ corners, where t65 (the RTL and flow of 5d50144) had read -4.27 ns of scan-shift
 | Hold after the tree | 0 | 0 at both corners in func and in scan shift (r12); 0 at both corners in the repair's own report, with 1,302 hold buffers (t42); 1,314 in t37, 698 in t36, 1,441 in t34, 2,244 in t27 | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (RTL of 5defb1f) |
 | Setup after the tree | WNS 0 (133 MHz closed in every mode and corner) | -1.77 ns, TNS -1,606 ns (t42, RTL of c3d8b86, flow of e71992f); -1.83 ns, TNS -1,842 ns with the flow of 550e97d (t37); -2.29 ns at 80336bf (t36); -2.47 ns at 2d5bb47 (t34); -2.89 ns at 5defb1f (t27); -5.16 ns in t20, whose copy C ran 7.1 ns behind the pad | t42 (runs/t41_late_inputs.rst), t37, t36 and t34 (runs/t32_voter_order.rst), t27 (runs/t23_tree_insertion.rst), t20 |
 | Global-route overflow after the tree | 0 | 40,636 in a probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 36,264 of it in the bands (t42's tree); 44,675 in that probe at 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 40,369 of it in the bands (t37's tree); 0 after 15 rounds at the routing step's 0.05, 29,230 in a probe at 0.3 (t19); 2,225 nearly all vertical through the lower IMEM row (r10) | t42 (runs/t41_late_inputs.rst), t37 (runs/t32_voter_order.rst), t19 (commit 21edba0), r10 |
-| Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run` on r11's final netlist |
+| Clock-domain crossings | every crossing listed with a scheme | pass: 14 of 14 items on r12's repaired tree (adef37a, the ring's new handshake), and on r11's final netlist; the entries of kind "other" (board and TAP resets into the clock cells and the TAP, first I/O sampling stages) stand on their reasons | `signoff run --only crossings,structure` on r12's repaired tree (runs/r12_scan_hold.rst), `signoff run` on r11's final netlist |
 | Gate-level bench, synthesized and final netlists, MBIST through the TAP among them | every run from three random starts and all ones | pass, 22 of 22 | `signoff run` on r11's final netlist (RTL of 22eca88) |
 | Equivalence and RTL match | proved | pass (equiv 6 of 6, rtl 6 of 6, with test_mode = 0) | `signoff run` on r11's final netlist |
 | Every sign-off check, three modes and corners | SIGNOFF PASS | not run since r11, since no routed database exists and the routing stage now stops on antenna violations left after detailed routing. SIGNOFF FAIL on r11's GDS without signal wires: 15 checks pass; timing, power, IR and antenna find no extracted wire; routing and LVS fail on 134,689 open nets and one VDD-VSS short at a pad strap; DRC fails on GatPoly global density and the old VDD pad straps (TopVia2, TopMetal2), while Activ density now passes with the decap cells | `signoff run`, r11 (runs/r11_first_full_pass.rst, `signoff/pending`) |
