@@ -103,6 +103,11 @@ a scratch copy of the configuration whose database is ``4_cts.odb``::
    PASS  structure    6 of 6 items passed, 28 s
    PASS  crossings    14 of 14 items passed, 39 s
 
+``scripts/scan_shift_sim`` on the same database shifted through every chain, through
+the scan input gates and the hold delay cells, in a simulation without delays::
+
+   scan shift passed: 9524 flops in chains of 2617, 2617, 2617, 1673, 3 runs
+
 The crossings check verifies structure only and notes that the data's stability is left
 to the bench, which for the ring is the unit bench ``keelson_ring_tb``.
 

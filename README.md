@@ -122,7 +122,7 @@ corners, where t65 (the RTL and flow of 5d50144) had read -4.27 ns of scan-shift
 | Global-route overflow at placement | 0 | 0 at the platform's adjustment of 0.05 (t63, t61); 3 in t57; 0 in t54, t42, t37 and t36, 25,291 at 0.3 (t20); 0 and 19,362 (t19) | t57 and t42 (place reports), t20, t19 (runs/t20_target_and_traps.rst, runs/t15_select_and_irq.rst) |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, no failure (constrained 26, sdc 31, exceptions 3 items) | CI rehearsal of 425a3d6 (19 min 45 s, clean clone, empty HOME); 45fd322 (19 min 23 s); e71992f (22 min) |
 | Floorplan and scan targets | pass | pass: starting utilization 51.9%, 60.7% placed, closest copies of a flop 37.8 um (t19, the lower IMEM row facing south); 63.8% after repair and 45.4 um on r10's tree; pass on r11's final database | `scripts/check_floorplan.tcl` on t19's placement, r10's repaired tree and r11's final database |
-| Scan shift through every chain | passes | passes in a simulation without delays, which shows each chain's order and connections only: four chains of 2,546, 2,546, 2,546 and 1,661 flops, three runs. Hold in scan shift rests on the tree repair's timing of mode `scan_shift` below and on sign-off's hold check in that mode, which has not run on a routed database | `scripts/scan_shift_sim` on r11's final netlist |
+| Scan shift through every chain | passes | passes in a simulation without delays, which shows each chain's order and connections only: four chains of 2,617, 2,617, 2,617 and 1,673 flops through the scan input gates and hold delay cells, three runs (r12's repaired tree); 2,546, 2,546, 2,546 and 1,661 flops on r11's final netlist. Hold in scan shift rests on the tree repair's timing of mode `scan_shift` below and on sign-off's hold check in that mode, which has not run on a routed database | `scripts/scan_shift_sim` on r12's repaired tree and r11's final netlist |
 | Hold in scan shift after the tree | 0 at both corners | 0 slow, 0 fast (r12, placement parasitics); -4.27 ns slow and -2.16 ns fast on t65's tree, before the flow repaired it | `make cts-repair` (cts-hold-check), r12 and t65 (runs/r12_scan_hold.rst) |
 | Pad paths of each copy after the tree | slack 0 or better, three-cycle budgets (Specification, Budgets) | setup -0.28, -0.59 and -0.77 ns slow for copies A, B and C; hold met at both corners (r12); t65: -0.25, -0.35 and -0.59 ns | cts-hold-check's report, r12 and t65 (runs/r12_scan_hold.rst) |
 | Hand-off timing models | every clock-to-output, setup and hold arc within 0.1 ns of the timer with propagated clocks | pass on a copy of t65's tree without wires, where views written the old way failed 168 items (copy C's `uart0_tx` clock-to-output 4.76 ns against 7.25 ns); not yet made from a routed database | `scripts/check_views` (runs/r12_scan_hold.rst) |
